@@ -1,0 +1,17 @@
+# Team tools and their options
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# Synthesis (reads its settings from the environment)
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route (OpenROAD commands)
+PNR = laypnr
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
