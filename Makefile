@@ -1,0 +1,94 @@
+# Bandera-CPR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+include flow/kit.mk
+
+BUILD ?= build
+TILE_JSON ?= designs/cpr_tile.json
+TOP_JSON ?= designs/cpr_top.json
+
+VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
+
+.PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile \
+        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow clean-tile clean-top FORCE
+FORCE:
+
+all: place-tile
+
+design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1) 2>/dev/null)
+design_incs = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(1) 2>/dev/null)
+
+# Rewrite a digest only when what it covers changes, so that each stage restarts by content and not by date.
+define digest
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# Layout stages in order, each saving <stage>.odb and <stage>.def
+STAGES = floorplan gplace place cts route eco
+
+# level, short name, design file, macro LEFs, macro Liberty, black boxes
+define level_rules
+$(1)_DIR = $(BUILD)/$(1)
+$(1)_FILES = $$(call design_files,$(3))
+$(1)_INCS = $$(call design_incs,$(3))
+
+$$($(1)_DIR)/synth.sum: FORCE
+	$$(call digest,$(3) $$($(1)_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/kit.mk constraints/$(1).func.sdc $(5),$(VT) $(DONT_USE_CELLS) $(6))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
+	@test -n "$$($(1)_FILES)" || { echo "error: no RTL files listed in $(3)"; exit 1; }
+	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCS)" \
+	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOXES="$(6)" MACRO_LIB_FILES="$(5)" \
+	SYNTH_RESETS="$(7)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_RUN) > $$($(1)_DIR)/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$($(1)_DIR)/synth.log || true
+
+synth-$(2): $$($(1)_DIR)/synth.v
+
+$$($(1)_DIR)/floorplan.sum: $$($(1)_DIR)/synth.sum FORCE
+	$$(call digest,$$< flow/lib/*.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl constraints/$(1).func.sdc $(4) $(5),$(VT))
+$$($(1)_DIR)/gplace.sum: $$($(1)_DIR)/floorplan.sum FORCE
+	$$(call digest,$$< flow/$(1)/gplace.tcl)
+$$($(1)_DIR)/place.sum: $$($(1)_DIR)/gplace.sum FORCE
+	$$(call digest,$$< flow/$(1)/place.tcl)
+$$($(1)_DIR)/cts.sum: $$($(1)_DIR)/place.sum FORCE
+	$$(call digest,$$< flow/$(1)/cts.tcl)
+$$($(1)_DIR)/route.sum: $$($(1)_DIR)/cts.sum FORCE
+	$$(call digest,$$< flow/$(1)/route.tcl)
+$$($(1)_DIR)/eco.sum: $$($(1)_DIR)/route.sum FORCE
+	$$(call digest,$$< flow/$(1)/eco.tcl)
+
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sum | $$($(1)_DIR)/synth.v
+$$($(1)_DIR)/gplace.odb: $$($(1)_DIR)/gplace.sum | $$($(1)_DIR)/floorplan.odb
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sum | $$($(1)_DIR)/gplace.odb
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sum | $$($(1)_DIR)/place.odb
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sum | $$($(1)_DIR)/cts.odb
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sum | $$($(1)_DIR)/route.odb
+
+$(foreach stage,$(STAGES),$$($(1)_DIR)/$(stage).odb):
+	@echo "layout: $(1) $$(basename $$(notdir $$@))"
+	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$$($(1)_DIR) \
+	SDC_FILE=constraints/$(1).func.sdc MACRO_LEF_FILES="$(4)" MACRO_LIB_FILES="$(5)" \
+	$(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $$(basename $$@).log | grep --line-buffered "^stage:" || { tail -30 $$(basename $$@).log; exit 1; }
+
+$(foreach stage,$(STAGES),$(stage)-$(2)): %-$(2): $$($(1)_DIR)/%.odb
+
+clean-$(2):
+	rm -rf $$($(1)_DIR)
+endef
+
+TILE_VIEWS = $(wildcard $(BUILD)/cpr_tile/cpr_tile.lef)
+TILE_LIBS = $(wildcard $(BUILD)/cpr_tile/cpr_tile_ss.lib)
+
+$(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n))
+$(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,))
+
+# Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply
+ci-flow: gplace-tile

@@ -1,0 +1,98 @@
+# Pin placement by port function
+
+# Bits of the ports whose base name matches, in ascending bit order
+proc port_bits {pattern} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index]} continue
+        if {![string match $pattern $base]} continue
+        if {$index eq ""} { set index 0 }
+        lappend bits [list $base $index $name]
+    }
+    return [lmap bit [lsort -index 1 -integer [lsort -index 0 $bits]] { lindex $bit 2 }]
+}
+
+# Supply shapes on a layer, as {low high} along the given axis
+proc supply_spans {layer axis} {
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$axis eq "x"} {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                } else {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# Track positions of a layer between low and high (microns), clear of the supply shapes
+proc free_tracks {layer axis low high} {
+    set block [ord::get_db_block]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set clearance [expr {[$tech_layer getWidth] + [$tech_layer getSpacing]}]
+    set spans [supply_spans $layer $axis]
+    set low [ord::microns_to_dbu $low]
+    set high [ord::microns_to_dbu $high]
+    set free {}
+    foreach track $tracks {
+        if {$track < $low || $track > $high} continue
+        set clear 1
+        foreach span $spans {
+            if {$track > [lindex $span 0] - $clearance && $track < [lindex $span 1] + $clearance} { set clear 0; break }
+        }
+        if {$clear} { lappend free $track }
+    }
+    return $free
+}
+
+# Spread pins in the given order over free tracks of one edge
+proc place_pin_row {names layer edge low high} {
+    set axis [expr {$edge in {north south} ? "x" : "y"}]
+    set tracks [free_tracks $layer $axis $low $high]
+    set count [llength $names]
+    if {$count > [llength $tracks]} {
+        error "pins: $count pins do not fit on the $edge edge ([llength $tracks] free tracks on $layer)"
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set step [expr {$count > 1 ? double([llength $tracks] - 1) / ($count - 1) : 0}]
+    set slot 0
+    foreach name $names {
+        set track [ord::dbu_to_microns [lindex $tracks [expr {int(round($slot * $step))}]]]
+        switch $edge {
+            north { set location [list $track [ord::dbu_to_microns [$die yMax]]] }
+            south { set location [list $track [ord::dbu_to_microns [$die yMin]]] }
+            west  { set location [list [ord::dbu_to_microns [$die xMin]] $track] }
+            east  { set location [list [ord::dbu_to_microns [$die xMax]] $track] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr slot
+    }
+}
+
+# Place pins at fixed track positions, one a position
+proc place_pins_at {names layer edge positions} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach name $names position $positions {
+        if {$name eq ""} continue
+        set x [ord::dbu_to_microns [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $position] -force_to_die_boundary
+    }
+}
+
+proc check_pins_placed {} {
+    set loose {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend loose [$bterm getName] }
+    }
+    if {[llength $loose]} { error "pins: [llength $loose] ports left unplaced, such as [lrange $loose 0 4]" }
+}
