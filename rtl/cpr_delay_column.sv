@@ -1,0 +1,167 @@
+// Delay buffer column for one tile pair
+
+module cpr_delay_column (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         write_valid,
+    input  logic [255:0] write_data,
+    input  logic         read_request,
+    output logic [255:0] read_data
+);
+
+  // A word is read 25 edges after it is written. The distance must stay odd,
+  // because each bank alternates between write and read edges.
+  localparam logic [6:0] DELAY = 7'd25;
+
+  // Count edges
+  logic [6:0] edge_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      edge_count <= '0;
+    else
+      edge_count <= edge_count + 7'd1;
+  end
+
+  // Address both banks from the count
+  logic       write_bank_b;
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+
+  assign write_bank_b = edge_count[0];
+  assign write_address = edge_count[6:1];
+  assign read_address = 6'((edge_count - DELAY) >> 1);
+
+  // Register the write word
+  logic [1:0]   write_clock;
+  logic [255:0] write_word;
+
+  for (genvar half = 0; half < 2; half++) begin : g_write
+    cpr_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_valid),
+        .test_enable(scan_en),
+        .gated_clk(write_clock[half])
+    );
+
+    always_ff @(posedge write_clock[half]) begin
+      write_word[128*half +: 128] <= write_data[128*half +: 128];
+    end
+  end
+
+  // Enable a bank only for a valid write or a valid read
+  logic bank_a_enable;
+  logic bank_b_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_a_enable <= 1'b0;
+      bank_b_enable <= 1'b0;
+    end else begin
+      bank_a_enable <= write_bank_b ? read_request : write_valid;
+      bank_b_enable <= write_bank_b ? write_valid : read_request;
+    end
+  end
+
+  // Register the bank pins
+  logic       access_clock;
+  logic       bank_a_write;
+  logic       bank_b_write;
+  logic [5:0] bank_a_address;
+  logic [5:0] bank_b_address;
+  logic       read_bank_b;
+
+  cpr_clock_gate u_access_gate (
+      .clk(clk),
+      .enable(write_valid | read_request),
+      .test_enable(scan_en),
+      .gated_clk(access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    bank_a_write <= !write_bank_b;
+    bank_b_write <= write_bank_b;
+    bank_a_address <= write_bank_b ? read_address : write_address;
+    bank_b_address <= write_bank_b ? write_address : read_address;
+    read_bank_b <= !write_bank_b;
+  end
+
+  // Access the banks
+  logic [255:0] bank_a_data;
+  logic [255:0] bank_b_data;
+
+  cpr_sram_64x256 u_bank_a (
+      .clk(clk),
+      .enable(bank_a_enable),
+      .write(bank_a_write),
+      .address(bank_a_address),
+      .write_data(write_word),
+      .read_data(bank_a_data)
+  );
+
+  cpr_sram_64x256 u_bank_b (
+      .clk(clk),
+      .enable(bank_b_enable),
+      .write(bank_b_write),
+      .address(bank_b_address),
+      .write_data(write_word),
+      .read_data(bank_b_data)
+  );
+
+  // Follow the read through the macro
+  logic read_issued;
+  logic read_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      read_issued <= read_request;
+      read_done <= read_issued;
+    end
+  end
+
+  // Copy the bank select, one copy for each symbol of the read word
+  logic        select_clock;
+  logic [15:0] select_b;
+
+  cpr_clock_gate u_select_gate (
+      .clk(clk),
+      .enable(read_issued),
+      .test_enable(scan_en),
+      .gated_clk(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    select_b <= {16{read_bank_b}};
+  end
+
+  // Register the read word from the bank just read
+  logic [1:0]   read_clock;
+  logic [127:0] read_low;
+  logic [127:0] read_high;
+
+  for (genvar half = 0; half < 2; half++) begin : g_read
+    cpr_clock_gate u_gate (
+        .clk(clk),
+        .enable(read_done),
+        .test_enable(scan_en),
+        .gated_clk(read_clock[half])
+    );
+  end
+
+  always_ff @(posedge read_clock[0]) begin
+    for (int symbol = 0; symbol < 8; symbol++)
+      read_low[16*symbol +: 16] <= select_b[symbol] ? bank_b_data[16*symbol +: 16] : bank_a_data[16*symbol +: 16];
+  end
+
+  always_ff @(posedge read_clock[1]) begin
+    for (int symbol = 0; symbol < 8; symbol++)
+      read_high[16*symbol +: 16] <= select_b[8+symbol] ? bank_b_data[128+16*symbol +: 16] : bank_a_data[128+16*symbol +: 16];
+  end
+
+  assign read_data = {read_high, read_low};
+
+endmodule
