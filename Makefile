@@ -14,7 +14,7 @@ VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
 .PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow clean-tile clean-top FORCE
+        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow checks-tile checks-top clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
@@ -92,3 +92,15 @@ $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SR
 # Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply
 ci-flow: gplace-tile
+	python3 scripts/check_floorplan.py cpr_tile $(cpr_tile_DIR)/gplace.def --lef $(LEF_FILES)
+
+# Project checks on a placed level
+checks-tile: $(cpr_tile_DIR)/place.odb
+	python3 scripts/check_utilization.py $(cpr_tile_DIR)/place.def --lef $(LEF_FILES) --target 0.62
+	python3 scripts/check_slvt.py $(cpr_tile_DIR)/place.def --max 0.28
+	python3 scripts/check_floorplan.py cpr_tile $(cpr_tile_DIR)/place.def --lef $(LEF_FILES)
+
+checks-top: $(cpr_top_DIR)/place.odb
+	python3 scripts/check_channels.py $(cpr_top_DIR)/place.def --lef $(TILE_VIEWS) --max 10
+	python3 scripts/check_slvt.py $(cpr_top_DIR)/place.def --max 0.28
+	python3 scripts/check_floorplan.py cpr_top $(cpr_top_DIR)/place.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)

@@ -2,7 +2,7 @@
 
 # Floorplan
 set core_utilization 0.62
-set placement_growth 1.05
+set placement_growth 1.04
 set core_aspect 0.5
 set core_margin 1.08
 set site asap7sc7p5t
