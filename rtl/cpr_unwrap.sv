@@ -22,11 +22,11 @@ module cpr_unwrap (
       quadrant_step = 2'b00;
   endfunction
 
-  // Register the estimates and the steps between neighbors, edge 28
+  // Register the estimates and the steps into each of them, edge 28
   logic [7:0]      step_valid;
   logic [7:0]      step_clock;
   logic [7:0][7:0] step_estimate;
-  logic [7:1][1:0] step_quadrant;
+  logic [7:0][1:0] step_quadrant;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -35,7 +35,7 @@ module cpr_unwrap (
       step_valid <= estimate_valid;
   end
 
-  for (genvar tile = 0; tile < 8; tile++) begin : g_step
+  for (genvar tile = 0; tile < 7; tile++) begin : g_step
     cpr_clock_gate u_gate (
         .clk(clk),
         .enable(estimate_valid[tile]),
@@ -46,24 +46,59 @@ module cpr_unwrap (
     always_ff @(posedge step_clock[tile]) begin
       step_estimate[tile] <= estimate_data[tile];
     end
+  end
 
-    if (tile > 0) begin : g_quadrant
-      always_ff @(posedge step_clock[tile]) begin
-        step_quadrant[tile] <= quadrant_step(estimate_data[tile], estimate_data[tile-1]);
-      end
+  // Keep tile 7's estimate of the last valid cycle, cleared by reset, as the
+  // previous estimate of the next cycle's tile 0
+  cpr_clock_gate u_last_gate (
+      .clk(clk),
+      .enable(estimate_valid[7] | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(step_clock[7])
+  );
+
+  always_ff @(posedge step_clock[7]) begin
+    if (!rst_n)
+      step_estimate[7] <= '0;
+    else
+      step_estimate[7] <= estimate_data[7];
+  end
+
+  always_ff @(posedge step_clock[0]) begin
+    step_quadrant[0] <= quadrant_step(estimate_data[0], step_estimate[7]);
+  end
+
+  for (genvar tile = 1; tile < 8; tile++) begin : g_neighbor
+    always_ff @(posedge step_clock[tile]) begin
+      step_quadrant[tile] <= quadrant_step(estimate_data[tile], estimate_data[tile-1]);
     end
   end
 
-  // Carry the quadrant count and the estimate of tile 7 between valid cycles
+  // Sum the steps of tiles 0 to t in a tree
+  logic [1:0] step_pair_01;
+  logic [1:0] step_pair_23;
+  logic [1:0] step_pair_45;
+  logic [1:0] step_sum [8];
+
+  assign step_pair_01 = step_quadrant[0] + step_quadrant[1];
+  assign step_pair_23 = step_quadrant[2] + step_quadrant[3];
+  assign step_pair_45 = step_quadrant[4] + step_quadrant[5];
+  assign step_sum[0] = step_quadrant[0];
+  assign step_sum[1] = step_pair_01;
+  assign step_sum[2] = step_pair_01 + step_quadrant[2];
+  assign step_sum[3] = step_pair_01 + step_pair_23;
+  assign step_sum[4] = step_sum[3] + step_quadrant[4];
+  assign step_sum[5] = step_sum[3] + step_pair_45;
+  assign step_sum[6] = step_sum[3] + (step_pair_45 + step_quadrant[6]);
+  assign step_sum[7] = step_sum[3] + (step_pair_45 + (step_quadrant[6] + step_quadrant[7]));
+
+  // Carry the quadrant count of tile 7 between valid cycles
   logic       carry_clock;
   logic [1:0] carry_quadrant;
-  logic [7:0] carry_estimate;
   logic [1:0] quadrant [8];
 
-  assign quadrant[0] = carry_quadrant + quadrant_step(step_estimate[0], carry_estimate);
-
-  for (genvar tile = 1; tile < 8; tile++) begin : g_quadrant_sum
-    assign quadrant[tile] = quadrant[tile-1] + step_quadrant[tile];
+  for (genvar tile = 0; tile < 8; tile++) begin : g_quadrant
+    assign quadrant[tile] = carry_quadrant + step_sum[tile];
   end
 
   cpr_clock_gate u_carry_gate (
@@ -74,13 +109,10 @@ module cpr_unwrap (
   );
 
   always_ff @(posedge carry_clock) begin
-    if (!rst_n) begin
+    if (!rst_n)
       carry_quadrant <= '0;
-      carry_estimate <= '0;
-    end else begin
+    else
       carry_quadrant <= quadrant[7];
-      carry_estimate <= step_estimate[7];
-    end
   end
 
   // Register the phases, edge 29
