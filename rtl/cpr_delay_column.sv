@@ -64,13 +64,13 @@ module cpr_delay_column (
     end
   end
 
-  // Register the bank pins
+  // Register the bank pins and the bank to read
   logic       access_clock;
   logic       bank_a_write;
   logic       bank_b_write;
   logic [5:0] bank_a_address;
   logic [5:0] bank_b_address;
-  logic       read_bank_b;
+  logic [1:0] read_bank_b;
 
   cpr_clock_gate u_access_gate (
       .clk(clk),
@@ -84,7 +84,7 @@ module cpr_delay_column (
     bank_b_write <= write_bank_b;
     bank_a_address <= write_bank_b ? read_address : write_address;
     bank_b_address <= write_bank_b ? write_address : read_address;
-    read_bank_b <= !write_bank_b;
+    read_bank_b <= {2{!write_bank_b}};
   end
 
   // Access the banks
@@ -123,9 +123,10 @@ module cpr_delay_column (
     end
   end
 
-  // Copy the bank select, one copy for each symbol of the read word
+  // Copy the bank select, one copy for each byte of the read word, from one
+  // first copy for each half
   logic        select_clock;
-  logic [15:0] select_b;
+  logic [31:0] select_b;
 
   cpr_clock_gate u_select_gate (
       .clk(clk),
@@ -135,7 +136,7 @@ module cpr_delay_column (
   );
 
   always_ff @(posedge select_clock) begin
-    select_b <= {16{read_bank_b}};
+    select_b <= {{16{read_bank_b[1]}}, {16{read_bank_b[0]}}};
   end
 
   // Register the read word from the bank just read
@@ -153,13 +154,13 @@ module cpr_delay_column (
   end
 
   always_ff @(posedge read_clock[0]) begin
-    for (int symbol = 0; symbol < 8; symbol++)
-      read_low[16*symbol +: 16] <= select_b[symbol] ? bank_b_data[16*symbol +: 16] : bank_a_data[16*symbol +: 16];
+    for (int byte_index = 0; byte_index < 16; byte_index++)
+      read_low[8*byte_index +: 8] <= select_b[byte_index] ? bank_b_data[8*byte_index +: 8] : bank_a_data[8*byte_index +: 8];
   end
 
   always_ff @(posedge read_clock[1]) begin
-    for (int symbol = 0; symbol < 8; symbol++)
-      read_high[16*symbol +: 16] <= select_b[8+symbol] ? bank_b_data[128+16*symbol +: 16] : bank_a_data[128+16*symbol +: 16];
+    for (int byte_index = 0; byte_index < 16; byte_index++)
+      read_high[8*byte_index +: 8] <= select_b[16+byte_index] ? bank_b_data[128+8*byte_index +: 8] : bank_a_data[128+8*byte_index +: 8];
   end
 
   assign read_data = {read_high, read_low};
