@@ -43,49 +43,58 @@ module cpr_arctangent (
   assign swap = difference < 0;
 
   // take iteration 0 in closed form, since the folded y never starts negative
-  logic signed [16:0] x_1;
-  logic signed [16:0] y_1;
+  logic        [14:0] total_1;
+  logic signed [13:0] spread_1;
   logic        [2:0]  octant_1;
   logic               zero_1;
 
   always_ff @(posedge stage_clock[1]) begin
-    x_1 <= {total, 2'b00};
-    y_1 <= swap ? {difference[13], difference, 2'b00} : {reverse[13], reverse, 2'b00};
+    total_1 <= total;
+    spread_1 <= swap ? difference : reverse;
     octant_1 <= {sum_y[12], sum_x[12], swap};
     zero_1 <= sum_zero;
   end
 
+  // scale by 4 for the iterations
+  logic signed [16:0] x_1;
+  logic signed [16:0] y_1;
+
+  assign x_1 = {total_1, 2'b00};
+  assign y_1 = {spread_1[13], spread_1, 2'b00};
+
   // iterations 1 and 2
-  logic signed [13:0] z_1;
   logic signed [16:0] x_1a;
   logic signed [16:0] y_1a;
-  logic signed [13:0] z_1a;
   logic signed [16:0] x_1b;
   logic signed [16:0] y_1b;
-  logic signed [13:0] z_1b;
+  logic        [2:1]  turn_1;
 
-  assign z_1 = 14'sd2048;
-
-  cpr_arctangent_step #(.SHIFT(1), .STEP(1209)) step_1 (
-      .x_in(x_1), .y_in(y_1), .z_in(z_1),
-      .x_out(x_1a), .y_out(y_1a), .z_out(z_1a)
+  cpr_arctangent_step #(.SHIFT(1)) step_1 (
+      .x_in(x_1),
+      .y_in(y_1),
+      .x_out(x_1a),
+      .y_out(y_1a),
+      .rotate_down(turn_1[1])
   );
 
-  cpr_arctangent_step #(.SHIFT(2), .STEP(639)) step_2 (
-      .x_in(x_1a), .y_in(y_1a), .z_in(z_1a),
-      .x_out(x_1b), .y_out(y_1b), .z_out(z_1b)
+  cpr_arctangent_step #(.SHIFT(2)) step_2 (
+      .x_in(x_1a),
+      .y_in(y_1a),
+      .x_out(x_1b),
+      .y_out(y_1b),
+      .rotate_down(turn_1[2])
   );
 
   logic signed [16:0] x_2;
   logic signed [16:0] y_2;
-  logic signed [13:0] z_2;
+  logic        [2:1]  turn_2;
   logic        [2:0]  octant_2;
   logic               zero_2;
 
   always_ff @(posedge stage_clock[2]) begin
     x_2 <= x_1b;
     y_2 <= y_1b;
-    z_2 <= z_1b;
+    turn_2 <= turn_1;
     octant_2 <= octant_1;
     zero_2 <= zero_1;
   end
@@ -93,77 +102,103 @@ module cpr_arctangent (
   // iterations 3 and 4
   logic signed [16:0] x_2a;
   logic signed [16:0] y_2a;
-  logic signed [13:0] z_2a;
   logic signed [16:0] x_2b;
   logic signed [16:0] y_2b;
-  logic signed [13:0] z_2b;
+  logic        [4:3]  turn_2b;
 
-  cpr_arctangent_step #(.SHIFT(3), .STEP(324)) step_3 (
-      .x_in(x_2), .y_in(y_2), .z_in(z_2),
-      .x_out(x_2a), .y_out(y_2a), .z_out(z_2a)
+  cpr_arctangent_step #(.SHIFT(3)) step_3 (
+      .x_in(x_2),
+      .y_in(y_2),
+      .x_out(x_2a),
+      .y_out(y_2a),
+      .rotate_down(turn_2b[3])
   );
 
-  cpr_arctangent_step #(.SHIFT(4), .STEP(163)) step_4 (
-      .x_in(x_2a), .y_in(y_2a), .z_in(z_2a),
-      .x_out(x_2b), .y_out(y_2b), .z_out(z_2b)
+  cpr_arctangent_step #(.SHIFT(4)) step_4 (
+      .x_in(x_2a),
+      .y_in(y_2a),
+      .x_out(x_2b),
+      .y_out(y_2b),
+      .rotate_down(turn_2b[4])
   );
 
   logic signed [16:0] x_3;
   logic signed [16:0] y_3;
-  logic signed [13:0] z_3;
+  logic        [4:1]  turn_3;
   logic        [2:0]  octant_3;
   logic               zero_3;
 
   always_ff @(posedge stage_clock[3]) begin
     x_3 <= x_2b;
     y_3 <= y_2b;
-    z_3 <= z_2b;
+    turn_3 <= {turn_2b, turn_2};
     octant_3 <= octant_2;
     zero_3 <= zero_2;
   end
 
-  // iterations 5 and 6
+  // iterations 5 and 6, keeping only the part of x that iteration 7 reads
   logic signed [16:0] x_3a;
   logic signed [16:0] y_3a;
-  logic signed [13:0] z_3a;
   logic signed [16:0] x_3b;
   logic signed [16:0] y_3b;
-  logic signed [13:0] z_3b;
+  logic        [6:5]  turn_3b;
 
-  cpr_arctangent_step #(.SHIFT(5), .STEP(81)) step_5 (
-      .x_in(x_3), .y_in(y_3), .z_in(z_3),
-      .x_out(x_3a), .y_out(y_3a), .z_out(z_3a)
+  cpr_arctangent_step #(.SHIFT(5)) step_5 (
+      .x_in(x_3),
+      .y_in(y_3),
+      .x_out(x_3a),
+      .y_out(y_3a),
+      .rotate_down(turn_3b[5])
   );
 
-  cpr_arctangent_step #(.SHIFT(6), .STEP(41)) step_6 (
-      .x_in(x_3a), .y_in(y_3a), .z_in(z_3a),
-      .x_out(x_3b), .y_out(y_3b), .z_out(z_3b)
+  cpr_arctangent_step #(.SHIFT(6)) step_6 (
+      .x_in(x_3a),
+      .y_in(y_3a),
+      .x_out(x_3b),
+      .y_out(y_3b),
+      .rotate_down(turn_3b[6])
   );
 
-  logic signed [16:0] x_4;
+  logic signed [9:0]  x_4;
   logic signed [16:0] y_4;
-  logic signed [13:0] z_4;
+  logic        [6:1]  turn_4;
   logic        [2:0]  octant_4;
   logic               zero_4;
 
   always_ff @(posedge stage_clock[4]) begin
-    x_4 <= x_3b;
+    x_4 <= 10'(x_3b >>> 7);
     y_4 <= y_3b;
-    z_4 <= z_3b;
+    turn_4 <= {turn_3b, turn_3};
     octant_4 <= octant_3;
     zero_4 <= zero_3;
   end
 
-  // iteration 7, then iteration 8 on z alone
+  // iteration 7, then iteration 8 on the angle alone
+  logic               turn_7;
+  logic               turn_8;
   logic signed [16:0] y_4a;
-  logic signed [13:0] z_4a;
+
+  assign turn_7 = y_4 >= 0;
+  assign y_4a = turn_7 ? y_4 - 17'(x_4) : y_4 + 17'(x_4);
+  assign turn_8 = y_4a >= 0;
+
+  // add up the turned angles in 1/16384 turn, starting from iteration 0 and the rounding half
+  localparam logic signed [13:0] STEPS [1:7] = '{14'sd1209, 14'sd639, 14'sd324, 14'sd163, 14'sd81, 14'sd41, 14'sd20};
+
+  logic        [7:1]  turn;
+  logic signed [13:0] turned;
   logic signed [13:0] z_rounded;
 
-  assign y_4a = y_4 < 0 ? y_4 + (x_4 >>> 7) : y_4 - (x_4 >>> 7);
-  assign z_4a = y_4 < 0 ? z_4 - 14'sd20 : z_4 + 14'sd20;
+  assign turn = {turn_7, turn_4};
 
-  // fold the rounding half (8) into the step of iteration 8
-  assign z_rounded = y_4a < 0 ? z_4a - 14'sd2 : z_4a + 14'sd18;
+  always_comb begin
+    turned = 14'sd2056;
+    for (int i = 1; i <= 7; i++) begin
+      turned = turn[i] ? turned + STEPS[i] : turned - STEPS[i];
+    end
+  end
+
+  assign z_rounded = turn_8 ? turned + 14'sd10 : turned - 14'sd10;
 
   logic [9:0] octant_angle;
   logic [2:0] octant_5;

@@ -1,23 +1,18 @@
 // Arctangent iteration
 
 module cpr_arctangent_step #(
-    parameter int SHIFT = 1,
-    parameter int STEP = 1209
+    parameter int SHIFT = 1
 ) (
     input  logic signed [16:0] x_in,
     input  logic signed [16:0] y_in,
-    input  logic signed [13:0] z_in,
     output logic signed [16:0] x_out,
     output logic signed [16:0] y_out,
-    output logic signed [13:0] z_out
+    output logic               rotate_down
 );
-
-  logic rotate_down;
 
   // turn toward the x axis
   assign rotate_down = y_in >= 0;
   assign x_out = rotate_down ? x_in + (y_in >>> SHIFT) : x_in - (y_in >>> SHIFT);
   assign y_out = rotate_down ? y_in - (x_in >>> SHIFT) : y_in + (x_in >>> SHIFT);
-  assign z_out = rotate_down ? z_in + 14'(STEP) : z_in - 14'(STEP);
 
 endmodule
