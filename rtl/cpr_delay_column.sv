@@ -24,7 +24,7 @@ module cpr_delay_column (
       edge_count <= edge_count + 7'd1;
   end
 
-  // Address both banks from the count
+  // Address both banks from the count, writing bank A at even counts and bank B at odd ones
   logic       write_bank_b;
   logic [5:0] write_address;
   logic [5:0] read_address;
@@ -64,7 +64,7 @@ module cpr_delay_column (
     end
   end
 
-  // Register the bank pins and the bank to read
+  // Register the bank pins and the bank to read, at edge 3 for a write and at edge 28 for a read
   logic       access_clock;
   logic       bank_a_write;
   logic       bank_b_write;
