@@ -2,6 +2,7 @@
 """Testbench cases for cpr_top"""
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -236,6 +237,32 @@ def write_case(stimulus, outputs, folder):
           f"{len(stimulus.reads)} reads, {len(saturated_words(outputs))} words at a rail -> {path}")
 
 
+def ring_symbols(config):
+    """Every input symbol, by ring and by the index of its unit vector."""
+    table = {}
+    for i_value in range(-128, 128):
+        for q_value in range(-128, 128):
+            phi4, ring = model.front_end(i_value, q_value, config)
+            table.setdefault((ring, ((phi4 + 4) >> 3) % 128), []).append((i_value, q_value))
+    return table
+
+
+def small_sums(rng, reach=6, tries=60000):
+    """Four unit vector indices for each nonzero sum within reach of the origin."""
+    vectors = model.UNIT_VECTORS
+    found = {}
+    for _ in range(tries):
+        indices = [rng.randrange(128) for _ in range(3)]
+        x_sum = sum(vectors[n][0] for n in indices)
+        y_sum = sum(vectors[n][1] for n in indices)
+        nearest = round(math.atan2(-y_sum, -x_sum) * 64 / math.pi)
+        for last in (nearest - 1, nearest, nearest + 1):
+            total = (x_sum + vectors[last % 128][0], y_sum + vectors[last % 128][1])
+            if total != (0, 0) and max(abs(total[0]), abs(total[1])) <= reach and total not in found:
+                found[total] = indices + [last % 128]
+    return [found[total] for total in sorted(found)]
+
+
 def case_workload():
     stimulus = Stimulus("workload", 101)
     carrier = Carrier(stimulus.rng, phase=17.0, step=0.0008, walk=0.01, noise=4.0)
@@ -338,7 +365,26 @@ def case_reset():
     stimulus.read(WINDOW_ACT, 3)
     stimulus.read(STATUS, 0x0800)
     stimulus.settle(carrier)
-    stimulus.run(40, carrier)
+    stimulus.run(30, carrier)
+
+    # reset inside a gap, with traffic again from the first accepting edge
+    for _ in range(3):
+        stimulus.step(None)
+    for _ in range(2):
+        stimulus.step(None, rst=0)
+    for _ in range(RESET_DELAY):
+        stimulus.step(None)
+    stimulus.run(45, carrier)
+
+    # a lone word ahead of a reset
+    for _ in range(8):
+        stimulus.step(None)
+    stimulus.step(carrier())
+    stimulus.step(None)
+    stimulus.step(None, rst=0)
+    for _ in range(RESET_DELAY):
+        stimulus.step(None)
+    stimulus.run(20, carrier)
     stimulus.drain()
     return stimulus
 
@@ -571,6 +617,46 @@ def case_empty():
         stimulus.step(symbols)
     stimulus.run(6, carrier)
     stimulus.run(6, no_middle)
+
+    # windows whose vectors cancel exactly or nearly, at k = 0 and an offset of 0
+    stimulus.write(OFFSET, 0)
+    stimulus.write(COMMIT, 1)
+    stimulus.settle(carrier)
+    table = ring_symbols(dict(model.RESET_CONFIG, offset=0, window=0))
+    sums = small_sums(rng)
+    pairs = [[index, index + 64] for index in range(64)]
+    sources = {"pairs": 0, "sums": 0}
+
+    def group(mode):
+        if mode == 0:
+            first = pairs[sources["pairs"] % 64]
+            second = pairs[(sources["pairs"] + 32) % 64]
+            sources["pairs"] += 1
+            return first + second
+        if mode == 1:
+            sources["sums"] += 1
+            return sums[(sources["sums"] - 1) % len(sums)]
+        first = rng.randrange(128)
+        second = rng.randrange(128)
+        return [first, (first + 64) % 128, second, (second + 64 + rng.choice([-3, -2, -1, 1, 2, 3])) % 128]
+
+    def lane(ring, index):
+        if ring != model.MIDDLE and (model.INNER, index) in table and rng.random() < 0.3:
+            ring = model.INNER
+        return rng.choice(table[(ring, index)])
+
+    for cycle in range(27):
+        symbols = []
+        for tile in range(model.TILES):
+            lanes = [lane(model.OUTER, index) for index in group((cycle + tile) % 3)]
+            lanes += [lane(model.MIDDLE, index) for index in group((cycle + 2 * tile + 1) % 3)]
+            rng.shuffle(lanes)
+            symbols += lanes
+        stimulus.step(symbols)
+    stimulus.write(OFFSET, 326)
+    stimulus.write(COMMIT, 1)
+    stimulus.settle(carrier)
+    stimulus.run(4, carrier)
     stimulus.drain()
     return stimulus
 
