@@ -45,9 +45,13 @@ module cpr_delay_column (
         .gated_clk(write_clock[half])
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge write_clock[half]) begin
-      write_word[128*half +: 128] <= write_data[128*half +: 128];
+      word <= write_data[128*half +: 128];
     end
+
+    assign write_word[128*half +: 128] = word;
   end
 
   // Enable a bank only for a valid write or a valid read

@@ -98,9 +98,13 @@ module cpr_top (
         .gated_clk(input_clock[tile])
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge input_clock[tile]) begin
-      input_data[tile] <= sym_in_data[128*tile +: 128];
+      word <= sym_in_data[128*tile +: 128];
     end
+
+    assign input_data[tile] = word;
   end
 
   // Sample the active configuration with the symbols, edge 1
@@ -135,11 +139,17 @@ module cpr_top (
   logic [7:0][127:0] feeder_data;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_feeder
+    logic        valid;
+    logic [15:0] thr_inner;
+    logic [15:0] thr_outer;
+    logic [9:0]  offset;
+    logic [1:0]  window;
+
     always_ff @(posedge clk) begin
       if (!rst_n_pair[pair])
-        feeder_valid[pair] <= 1'b0;
+        valid <= 1'b0;
       else
-        feeder_valid[pair] <= input_valid;
+        valid <= input_valid;
     end
 
     cpr_clock_gate u_config_gate (
@@ -150,11 +160,17 @@ module cpr_top (
     );
 
     always_ff @(posedge feeder_config_clock[pair]) begin
-      feeder_thr_inner[pair] <= input_thr_inner;
-      feeder_thr_outer[pair] <= input_thr_outer;
-      feeder_offset[pair] <= input_offset;
-      feeder_window[pair] <= input_window;
+      thr_inner <= input_thr_inner;
+      thr_outer <= input_thr_outer;
+      offset <= input_offset;
+      window <= input_window;
     end
+
+    assign feeder_valid[pair] = valid;
+    assign feeder_thr_inner[pair] = thr_inner;
+    assign feeder_thr_outer[pair] = thr_outer;
+    assign feeder_offset[pair] = offset;
+    assign feeder_window[pair] = window;
   end
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_feeder_data
@@ -165,9 +181,13 @@ module cpr_top (
         .gated_clk(feeder_clock[tile])
     );
 
+    logic [127:0] word;
+
     always_ff @(posedge feeder_clock[tile]) begin
-      feeder_data[tile] <= input_data[tile];
+      word <= input_data[tile];
     end
+
+    assign feeder_data[tile] = word;
   end
 
   // Delay the symbols in the SRAMs, written at edge 4 and read at edge 29
@@ -648,17 +668,25 @@ module cpr_top (
   // A copy is 0 when the output register is reset at the next edge, so the port
   // reads 0 from the reset edge on.
   for (genvar tile = 0; tile < 8; tile++) begin : g_collector
+    logic       valid;
+    logic       sat;
+    logic [7:0] load;
+
     always_ff @(posedge clk) begin
       if (!rst_n_pair[tile/2]) begin
-        collector_valid[tile] <= 1'b0;
-        collector_sat[tile] <= 1'b0;
-        output_load[tile] <= '0;
+        valid <= 1'b0;
+        sat <= 1'b0;
+        load <= '0;
       end else begin
-        collector_valid[tile] <= tile_out_valid[tile];
-        collector_sat[tile] <= tile_out_valid[tile] & tile_out_sat[tile];
-        output_load[tile] <= {8{tile_out_valid[tile] & rst_n_first_pair[tile/2]}};
+        valid <= tile_out_valid[tile];
+        sat <= tile_out_valid[tile] & tile_out_sat[tile];
+        load <= {8{tile_out_valid[tile] & rst_n_first_pair[tile/2]}};
       end
     end
+
+    assign collector_valid[tile] = valid;
+    assign collector_sat[tile] = sat;
+    assign output_load[tile] = load;
 
     cpr_clock_gate u_gate (
         .clk(clk),

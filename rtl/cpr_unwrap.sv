@@ -22,7 +22,7 @@ module cpr_unwrap (
       quadrant_step = 2'b00;
   endfunction
 
-  // Register the estimates and the steps into each of them, edge 28
+  // Register the estimates, edge 28
   logic [7:0]      step_valid;
   logic [7:0]      step_clock;
   logic [7:0][7:0] step_estimate;
@@ -36,6 +36,8 @@ module cpr_unwrap (
   end
 
   for (genvar tile = 0; tile < 7; tile++) begin : g_step
+    logic [7:0] estimate;
+
     cpr_clock_gate u_gate (
         .clk(clk),
         .enable(estimate_valid[tile]),
@@ -44,12 +46,16 @@ module cpr_unwrap (
     );
 
     always_ff @(posedge step_clock[tile]) begin
-      step_estimate[tile] <= estimate_data[tile];
+      estimate <= estimate_data[tile];
     end
+
+    assign step_estimate[tile] = estimate;
   end
 
   // Keep tile 7's estimate of the last valid cycle, cleared by reset, as the
   // previous estimate of the next cycle's tile 0
+  logic [7:0] last_estimate;
+
   cpr_clock_gate u_last_gate (
       .clk(clk),
       .enable(estimate_valid[7] | !rst_n),
@@ -59,19 +65,29 @@ module cpr_unwrap (
 
   always_ff @(posedge step_clock[7]) begin
     if (!rst_n)
-      step_estimate[7] <= '0;
+      last_estimate <= '0;
     else
-      step_estimate[7] <= estimate_data[7];
+      last_estimate <= estimate_data[7];
   end
 
-  always_ff @(posedge step_clock[0]) begin
-    step_quadrant[0] <= quadrant_step(estimate_data[0], step_estimate[7]);
-  end
+  assign step_estimate[7] = last_estimate;
 
-  for (genvar tile = 1; tile < 8; tile++) begin : g_neighbor
-    always_ff @(posedge step_clock[tile]) begin
-      step_quadrant[tile] <= quadrant_step(estimate_data[tile], estimate_data[tile-1]);
+  // Register the step into each estimate from the one before it
+  for (genvar tile = 0; tile < 8; tile++) begin : g_quadrant_step
+    logic [7:0] previous;
+    logic [1:0] step;
+
+    if (tile == 0) begin : g_first
+      assign previous = last_estimate;
+    end else begin : g_next
+      assign previous = estimate_data[tile-1];
     end
+
+    always_ff @(posedge step_clock[tile]) begin
+      step <= quadrant_step(estimate_data[tile], previous);
+    end
+
+    assign step_quadrant[tile] = step;
   end
 
   // Sum the steps of tiles 0 to t in a tree
@@ -133,9 +149,13 @@ module cpr_unwrap (
         .gated_clk(phase_clock[tile])
     );
 
+    logic [9:0] phase;
+
     always_ff @(posedge phase_clock[tile]) begin
-      phase_data[tile] <= {quadrant[tile], step_estimate[tile]};
+      phase <= {quadrant[tile], step_estimate[tile]};
     end
+
+    assign phase_data[tile] = phase;
   end
 
 endmodule
