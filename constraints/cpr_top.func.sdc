@@ -48,8 +48,8 @@ set_output_delay {*}$outside -max $config_budget $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
 # Scan chain ends
-# 445 ps = half the period: the chain ends carry no data in operation, and the budget keeps their cells near the pins.
-set scan_func_budget 445
+# 90 ps = 0.1 of the period: the chain ends carry no data in operation, and those of the north tiles cross the spine.
+set scan_func_budget 90
 set_input_delay {*}$outside -max $scan_func_budget [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $scan_func_budget [get_ports scan_out*]
