@@ -14,7 +14,7 @@ VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
 .PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow checks-tile checks-top clean-tile clean-top FORCE
+        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow checks-tile checks-top views-tile clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
@@ -32,26 +32,26 @@ endef
 # Layout stages in order, each saving <stage>.odb and <stage>.def
 STAGES = floorplan gplace place cts route eco
 
-# level, short name, design file, macro LEFs, macro Liberty, black boxes
+# level, short name, design file, macro LEFs and Liberty for layout, black boxes, resets, macro Liberty for synthesis
 define level_rules
 $(1)_DIR = $(BUILD)/$(1)
 $(1)_FILES = $$(call design_files,$(3))
 $(1)_INCS = $$(call design_incs,$(3))
 
 $$($(1)_DIR)/synth.sum: FORCE
-	$$(call digest,$(3) $$($(1)_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/kit.mk constraints/$(1).func.sdc $(5),$(VT) $(DONT_USE_CELLS) $(6))
+	$$(call digest,$(3) $$($(1)_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/kit.mk constraints/$(1).func.sdc $(8),$(VT) $(DONT_USE_CELLS) $(6))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 	@test -n "$$($(1)_FILES)" || { echo "error: no RTL files listed in $(3)"; exit 1; }
 	SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_FILES="$$($(1)_FILES)" SYNTH_INCLUDES="$$($(1)_INCS)" \
-	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOXES="$(6)" MACRO_LIB_FILES="$(5)" \
+	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOXES="$(6)" MACRO_LIB_FILES="$(8)" \
 	SYNTH_RESETS="$(7)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH_RUN) > $$($(1)_DIR)/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$($(1)_DIR)/synth.log || true
 
 synth-$(2): $$($(1)_DIR)/synth.v
 
-$$($(1)_DIR)/floorplan.sum: $$($(1)_DIR)/synth.sum FORCE
+$$($(1)_DIR)/floorplan.sum: $$($(1)_DIR)/synth.sum $(4) $(5) FORCE
 	$$(call digest,$$< flow/lib/*.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl constraints/$(1).func.sdc $(4) $(5),$(VT))
 $$($(1)_DIR)/gplace.sum: $$($(1)_DIR)/floorplan.sum FORCE
 	$$(call digest,$$< flow/$(1)/gplace.tcl)
@@ -83,11 +83,23 @@ clean-$(2):
 	rm -rf $$($(1)_DIR)
 endef
 
-TILE_VIEWS = $(wildcard $(BUILD)/cpr_tile/cpr_tile.lef)
-TILE_LIBS = $(wildcard $(BUILD)/cpr_tile/cpr_tile_ss.lib)
+$(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n,))
 
-$(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n))
-$(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,))
+# Tile views for the top, from the stage named here, one corner a session
+TILE_VIEW_STAGE ?= route
+TILE_VIEWS = $(cpr_tile_DIR)/cpr_tile.lef
+TILE_LIBS = $(cpr_tile_DIR)/cpr_tile_ss.lib $(cpr_tile_DIR)/cpr_tile_ff.lib
+
+$(TILE_VIEWS) $(TILE_LIBS) &: $(cpr_tile_DIR)/$(TILE_VIEW_STAGE).odb flow/cpr_tile/views.tcl
+	for corner in slow fast; do \
+	  LEVEL=cpr_tile STAGE=views VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=$$corner BUILD_DIR=$(cpr_tile_DIR) \
+	  SDC_FILE=constraints/cpr_tile.func.sdc MACRO_LEF_FILES= MACRO_LIB_FILES= \
+	  $(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $(cpr_tile_DIR)/views_$$corner.log | grep --line-buffered "^stage:" || exit 1; \
+	done
+
+views-tile: $(TILE_VIEWS) $(TILE_LIBS)
+
+$(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB)))
 
 # Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply

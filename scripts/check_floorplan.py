@@ -25,7 +25,7 @@ TARGETS = {
         "chains": 4,
     },
     "cpr_top": {
-        "settings": {"max_routing_layer": "M7", "scan_chains": "8", "channel_width": "10"},
+        "settings": {"max_routing_layer": "M7", "scan_chains": "8", "tile_channel": "10"},
         "aspect": (1.92, 0.15),
         "sides": {"west": ["sym_in_*"], "east": ["sym_out_*"], "north": ["cfg_*", "clk", "rst_n"],
                   "south": ["scan_*"]},
@@ -211,8 +211,9 @@ def check_inside_core(design, macros):
     check(not outside, "every cell inside the core" + (f" ({outside[:3]})" if outside else ""))
 
 
-def boxes_overlap(one, other):
-    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+def boxes_overlap(one, other, tolerance=1e-6):
+    return (one[0] < other[2] - tolerance and other[0] < one[2] - tolerance and
+            one[1] < other[3] - tolerance and other[1] < one[3] - tolerance)
 
 
 def check_top_macros(design, macros, targets, settings):

@@ -1,14 +1,24 @@
 # Views, constraints and stage databases
 
-proc read_views {} {
-    define_corners slow fast
+proc read_views {{corners {slow fast}}} {
+    define_corners {*}$corners
     foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF_FILES)] { read_lef $lef }
-    foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
-    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-    foreach lib $::env(MACRO_LIB_FILES) {
-        read_liberty -corner slow $lib
-        read_liberty -corner fast $lib
+    set libraries [dict create slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
+    foreach corner $corners {
+        foreach lib [concat [dict get $libraries $corner] [macro_libs $corner]] { read_liberty -corner $corner $lib }
     }
+}
+
+# Macro Liberty for a corner: the SRAM's typical view serves both, a hardened tile has one a corner
+proc macro_libs {corner} {
+    set libs {}
+    foreach lib $::env(MACRO_LIB_FILES) {
+        if {[regexp {_(ss|ff)\.lib$} $lib -> view]} {
+            if {($view eq "ss") != ($corner eq "slow")} continue
+        }
+        lappend libs $lib
+    }
+    return $libs
 }
 
 # Read the mode's constraints, failing on any object query that matches nothing

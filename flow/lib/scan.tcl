@@ -36,7 +36,7 @@ proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        set net [odb::dbNet_create [ord::get_db_block] [regsub -all {[\[\]]} "[$inst getName]_$pin" _]]
         $iterm connect $net
     }
     return $net
@@ -102,26 +102,41 @@ proc order_chains {flops chains} {
     return $ordered
 }
 
-# Hang an output port on a net, dropping a tie cell that is left without loads
+# Remove a net that a tie cell alone still drives, with the tie cell
+proc drop_idle_tie {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {![string match TIE* [[$inst getMaster] getName]]} return
+    }
+    foreach inst $drivers { odb::dbInst_destroy $inst }
+    odb::dbNet_destroy $net
+}
+
+# Hang an output port on a net, in place of its tie-off
 proc drive_port {name net} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $name]
+    set bterm [[ord::get_db_block] findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set loads 0
-        set drivers {}
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
-        }
-        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-            foreach inst $drivers {
-                if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-            }
-            odb::dbNet_destroy $old
-        }
+        drop_idle_tie $old
     }
     $bterm connect $net
+}
+
+# Hang an instance's scan input on a net, in place of its tie-off
+proc feed_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        drop_idle_tie $old
+    }
+    $iterm connect $net
 }
 
 # Stitch chains from scan_in[n] to scan_out[n]; QN feeds the next SI, so chains invert
@@ -137,5 +152,60 @@ proc stitch_scan_chains {chains} {
         drive_port "scan_out\[$chain\]" $previous
         puts "stage: $::env(LEVEL) scan chain $chain: [llength $members] flip-flops"
         incr chain
+    }
+}
+
+# Give each top flip-flop to the nearest tile that still has room, so that every chain segment is local
+proc share_flops_by_tile {flops tiles} {
+    set capacity [expr {int(ceil(double([llength $flops]) / [llength $tiles]))}]
+    set centres {}
+    foreach tile $tiles {
+        set box [$tile getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pairs {}
+    set index 0
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        foreach {cx cy} $centres {
+            lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index [expr {[llength $pairs] % [llength $tiles]}]]
+        }
+        incr index
+    }
+    set taken [lrepeat [llength $flops] -1]
+    set counts [lrepeat [llength $tiles] 0]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance flop tile
+        if {[lindex $taken $flop] >= 0 || [lindex $counts $tile] >= $capacity} continue
+        lset taken $flop $tile
+        lset counts $tile [expr {[lindex $counts $tile] + 1}]
+    }
+    set groups [lrepeat [llength $tiles] {}]
+    foreach inst $flops tile $taken {
+        lset groups $tile [concat [lindex $groups $tile] [list $inst]]
+    }
+    return $groups
+}
+
+# Stitch top chain n through its own segment, then through the chains of tile n in turn
+proc stitch_top_chains {chains tile_chains} {
+    set block [ord::get_db_block]
+    set tiles {}
+    for {set index 0} {$index < $chains} {incr index} { lappend tiles [$block findInst u_tile$index] }
+    set groups [share_flops_by_tile [scan_flops] $tiles]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set previous [port_net "scan_in\[$chain\]"]
+        set members [lindex [order_chains [lindex $groups $chain] 1] 0]
+        foreach inst $members {
+            [$inst findITerm SI] connect $previous
+            set previous [pin_net $inst QN]
+        }
+        set tile [lindex $tiles $chain]
+        for {set part 0} {$part < $tile_chains} {incr part} {
+            feed_pin $tile "scan_in\[$part\]" $previous
+            set previous [pin_net $tile "scan_out\[$part\]"]
+        }
+        drive_port "scan_out\[$chain\]" $previous
+        puts "stage: $::env(LEVEL) scan chain $chain: [llength $members] flip-flops, then [$tile getName]"
     }
 }

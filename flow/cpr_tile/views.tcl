@@ -1,0 +1,37 @@
+# Tile views for the top, one corner a session
+
+set corner $::env(VIEW_CORNER)
+read_views [list $corner]
+read_db $::env(BUILD_DIR)/$::env(VIEW_STAGE).odb
+
+# Leave out the port drivers, which the top's own cells replace
+set sdc $::env(BUILD_DIR)/views.sdc
+set source [open $::env(SDC_FILE)]
+set copy [open $sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} { puts $copy $line }
+}
+close $source
+close $copy
+if {$::env(VIEW_STAGE) in {cts route eco}} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
+read_constraints $sdc
+estimate_parasitics -placement
+
+set tag [dict get {slow ss fast ff} $corner]
+write_timing_model -corner $corner $::env(BUILD_DIR)/cpr_tile_$tag.lib
+
+# Allow the mirrored and turned copies of the north row, which the abstract does not declare
+if {$corner eq "slow"} {
+    set lef $::env(BUILD_DIR)/cpr_tile.lef
+    write_abstract_lef $lef
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set file [open $lef w]
+    puts -nonewline $file [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+    close $file
+}
+puts "stage: cpr_tile views for the $corner corner from $::env(VIEW_STAGE)"

@@ -1,0 +1,25 @@
+# Top pins
+
+set core [[ord::get_db_block] getCoreArea]
+set die [[ord::get_db_block] getDieArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set middle [expr {([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2.0}]
+
+# Symbols enter on the west edge and leave on the east edge, symbol 0 at the south
+place_pin_row [concat [port_bits sym_in_valid] [port_bits sym_in_data]] $symbol_pin_layer west $core_bottom $core_top
+place_pin_row [concat [port_bits sym_out_valid] [port_bits sym_out_data]] $symbol_pin_layer east $core_bottom $core_top
+
+# Clock, reset and configuration on the north edge, over the middle of the spine
+set north {}
+foreach pattern {cfg_in_valid cfg_in_ready cfg_in_data clk rst_n cfg_out_valid cfg_out_ready cfg_out_data} {
+    lappend north {*}[port_bits $pattern]
+}
+place_pin_row $north $edge_pin_layer north [expr {$middle - 20}] [expr {$middle + 20}]
+
+# Scan on the south edge
+set south {}
+foreach pattern {scan_in scan_en scan_out} { lappend south {*}[port_bits $pattern] }
+place_pin_row $south $edge_pin_layer south [expr {$middle - 10}] [expr {$middle + 10}]
+
+check_pins_placed
