@@ -3,7 +3,9 @@ Bandera-CPR interface
 
 This page gives what you see at the ports and registers of ``cpr_top`` and
 ``cpr_tile``, cycle by cycle. Every port is sampled and driven at the rising
-edge of ``clk``, and every output is driven by a register. Edges are
+edge of ``clk``, and every output is driven by a register. The exception is
+``scan_out``, which is 0 in the RTL and is driven by the last flip-flop of
+each scan chain once the chains are stitched in layout. Edges are
 numbered as in :doc:`specification`.
 
 Top ports
@@ -121,8 +123,8 @@ Reset
 ``rst_n`` is sampled at every edge. Let ``L(k)`` be its value at edge
 ``k``.
 
-* At an edge ``j`` with ``L(j-4) = 0`` every register takes its reset
-  value: the symbols offered before that edge are dropped, symbols in
+* At an edge ``j`` with ``L(j-4) = 0`` every register that has a reset
+  value takes it: the symbols offered before that edge are dropped, symbols in
   flight are lost, a packet half received is dropped, a response offered
   is withdrawn, and the configuration and status return to their reset
   values.
