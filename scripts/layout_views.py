@@ -23,21 +23,33 @@ def read_lef(paths):
     """Macro sizes and classes, and site sizes, from LEF files."""
     macros, sites = {}, {}
     for path in paths:
-        text = read_text(path)
-        for match in re.finditer(r"^\s*SITE\s+(\S+)(.*?)^\s*END\s+\1", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
-            macro = Macro(match.group(1))
-            body = match.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                macro.width, macro.height = float(size.group(1)), float(size.group(2))
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            if kind:
-                macro.kind = kind.group(1)
-            macros.setdefault(macro.name, macro)
+        macro, site, definitions = None, None, False
+        for line in read_text(path).splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "PROPERTYDEFINITIONS":
+                definitions = True
+            elif definitions:
+                definitions = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+            elif words[0] == "MACRO" and len(words) > 1 and macro is None:
+                macro = Macro(words[1])
+            elif words[0] == "SITE" and len(words) > 1 and macro is None and site is None:
+                site = words[1]
+            elif words[0] == "SIZE" and len(words) >= 4:
+                size = (float(words[1]), float(words[3]))
+                if macro is not None and not macro.width:
+                    macro.width, macro.height = size
+                elif site is not None:
+                    sites[site] = size
+            elif words[0] == "CLASS" and macro is not None and len(words) > 1 and macro.kind == "CORE":
+                macro.kind = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if macro is not None and words[1] == macro.name:
+                    macros.setdefault(macro.name, macro)
+                    macro = None
+                elif site is not None and words[1] == site:
+                    site = None
     return macros, sites
 
 
