@@ -14,7 +14,7 @@ VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
 .PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow checks-tile checks-top views-tile clean-tile clean-top FORCE
+        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
@@ -105,6 +105,13 @@ $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SR
 # an illegal macro or an unconnected supply
 ci-flow: gplace-tile
 	python3 scripts/check_floorplan.py cpr_tile $(cpr_tile_DIR)/gplace.def --lef $(LEF_FILES)
+
+# Sign-off's early checks of the constraints and taps, on the placed tile and the synthesized top
+early-tile: $(cpr_tile_DIR)/gplace.odb
+	signoff run signoff/cpr_tile.toml --early $(cpr_tile_DIR)/gplace.def
+
+early-top: $(cpr_top_DIR)/synth.v
+	signoff run signoff/cpr_top.toml --early $(cpr_top_DIR)/synth.v
 
 # Project checks on a placed level
 checks-tile: $(cpr_tile_DIR)/place.odb
