@@ -49,6 +49,15 @@ def quarter_table(function, entries):
     return quarter
 
 
+def constant_list(values, per_line=8):
+    lines = []
+    for start in range(0, len(values), per_line):
+        chunk = ", ".join(f"7'd{value}" for value in values[start:start + per_line])
+        ending = "," if start + per_line < len(values) else ""
+        lines.append(f"      {chunk}{ending}")
+    return lines
+
+
 def table_module(name, title, quarter):
     index_bits = (len(quarter) - 1).bit_length()
     lines = [
@@ -62,21 +71,16 @@ def table_module(name, title, quarter):
         "    output logic [6:0] sine",
         ");",
         "",
-        "  always_comb begin",
-        "    case (index)",
+        f"  localparam logic [6:0] COSINE [{len(quarter)}] = '{{",
     ]
-    for index, (cosine, sine) in enumerate(quarter):
-        lines.append(f"      {index_bits}'d{index}: begin")
-        lines.append(f"        cosine = 7'd{cosine};")
-        lines.append(f"        sine = 7'd{sine};")
-        lines.append("      end")
+    lines += constant_list([cosine for cosine, _ in quarter])
+    lines += ["  };", "", f"  localparam logic [6:0] SINE [{len(quarter)}] = '{{"]
+    lines += constant_list([sine for _, sine in quarter])
     lines += [
-        "      default: begin",
-        "        cosine = 7'd0;",
-        "        sine = 7'd0;",
-        "      end",
-        "    endcase",
-        "  end",
+        "  };",
+        "",
+        "  assign cosine = COSINE[index];",
+        "  assign sine = SINE[index];",
         "",
         "endmodule",
         "",

@@ -8,141 +8,21 @@ module cpr_unit_vector_table (
     output logic [6:0] sine
 );
 
-  always_comb begin
-    case (index)
-      5'd0: begin
-        cosine = 7'd127;
-        sine = 7'd0;
-      end
-      5'd1: begin
-        cosine = 7'd127;
-        sine = 7'd6;
-      end
-      5'd2: begin
-        cosine = 7'd126;
-        sine = 7'd12;
-      end
-      5'd3: begin
-        cosine = 7'd126;
-        sine = 7'd19;
-      end
-      5'd4: begin
-        cosine = 7'd125;
-        sine = 7'd25;
-      end
-      5'd5: begin
-        cosine = 7'd123;
-        sine = 7'd31;
-      end
-      5'd6: begin
-        cosine = 7'd122;
-        sine = 7'd37;
-      end
-      5'd7: begin
-        cosine = 7'd120;
-        sine = 7'd43;
-      end
-      5'd8: begin
-        cosine = 7'd117;
-        sine = 7'd49;
-      end
-      5'd9: begin
-        cosine = 7'd115;
-        sine = 7'd54;
-      end
-      5'd10: begin
-        cosine = 7'd112;
-        sine = 7'd60;
-      end
-      5'd11: begin
-        cosine = 7'd109;
-        sine = 7'd65;
-      end
-      5'd12: begin
-        cosine = 7'd106;
-        sine = 7'd71;
-      end
-      5'd13: begin
-        cosine = 7'd102;
-        sine = 7'd76;
-      end
-      5'd14: begin
-        cosine = 7'd98;
-        sine = 7'd81;
-      end
-      5'd15: begin
-        cosine = 7'd94;
-        sine = 7'd85;
-      end
-      5'd16: begin
-        cosine = 7'd90;
-        sine = 7'd90;
-      end
-      5'd17: begin
-        cosine = 7'd85;
-        sine = 7'd94;
-      end
-      5'd18: begin
-        cosine = 7'd81;
-        sine = 7'd98;
-      end
-      5'd19: begin
-        cosine = 7'd76;
-        sine = 7'd102;
-      end
-      5'd20: begin
-        cosine = 7'd71;
-        sine = 7'd106;
-      end
-      5'd21: begin
-        cosine = 7'd65;
-        sine = 7'd109;
-      end
-      5'd22: begin
-        cosine = 7'd60;
-        sine = 7'd112;
-      end
-      5'd23: begin
-        cosine = 7'd54;
-        sine = 7'd115;
-      end
-      5'd24: begin
-        cosine = 7'd49;
-        sine = 7'd117;
-      end
-      5'd25: begin
-        cosine = 7'd43;
-        sine = 7'd120;
-      end
-      5'd26: begin
-        cosine = 7'd37;
-        sine = 7'd122;
-      end
-      5'd27: begin
-        cosine = 7'd31;
-        sine = 7'd123;
-      end
-      5'd28: begin
-        cosine = 7'd25;
-        sine = 7'd125;
-      end
-      5'd29: begin
-        cosine = 7'd19;
-        sine = 7'd126;
-      end
-      5'd30: begin
-        cosine = 7'd12;
-        sine = 7'd126;
-      end
-      5'd31: begin
-        cosine = 7'd6;
-        sine = 7'd127;
-      end
-      default: begin
-        cosine = 7'd0;
-        sine = 7'd0;
-      end
-    endcase
-  end
+  localparam logic [6:0] COSINE [32] = '{
+      7'd127, 7'd127, 7'd126, 7'd126, 7'd125, 7'd123, 7'd122, 7'd120,
+      7'd117, 7'd115, 7'd112, 7'd109, 7'd106, 7'd102, 7'd98, 7'd94,
+      7'd90, 7'd85, 7'd81, 7'd76, 7'd71, 7'd65, 7'd60, 7'd54,
+      7'd49, 7'd43, 7'd37, 7'd31, 7'd25, 7'd19, 7'd12, 7'd6
+  };
+
+  localparam logic [6:0] SINE [32] = '{
+      7'd0, 7'd6, 7'd12, 7'd19, 7'd25, 7'd31, 7'd37, 7'd43,
+      7'd49, 7'd54, 7'd60, 7'd65, 7'd71, 7'd76, 7'd81, 7'd85,
+      7'd90, 7'd94, 7'd98, 7'd102, 7'd106, 7'd109, 7'd112, 7'd115,
+      7'd117, 7'd120, 7'd122, 7'd123, 7'd125, 7'd126, 7'd126, 7'd127
+  };
+
+  assign cosine = COSINE[index];
+  assign sine = SINE[index];
 
 endmodule
