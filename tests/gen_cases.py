@@ -748,10 +748,46 @@ def case_extremes():
         stimulus.run(4, lambda: extreme(carrier, 12))
         stimulus.step([(-128, -128)] * model.SYMBOLS)
         stimulus.step([rng.choice(corners) for _ in range(model.SYMBOLS)])
+
+    # symbols one below and at each threshold, whose bits take both values over the set
+    squares = {}
+    for i_value in range(-128, 128):
+        for q_value in range(-128, 128):
+            squares.setdefault(i_value * i_value + q_value * q_value, []).append((i_value, q_value))
+    for threshold in boundary_thresholds(squares):
+        for inner, outer in ((threshold, 0xFFFF), (0, threshold)):
+            stimulus.write(THR_INNER, inner)
+            stimulus.write(THR_OUTER, outer)
+            stimulus.write(COMMIT, 1)
+            stimulus.settle(carrier)
+            for _ in range(2):
+                symbols = carrier()
+                for tile in range(model.TILES):
+                    for lane in rng.sample(range(model.LANES), 4):
+                        symbols[tile * model.LANES + lane] = rng.choice(squares[threshold - rng.randrange(2)])
+                stimulus.step(symbols)
     stimulus.drain()
     stimulus.read(STATUS)
     stimulus.settle()
     return stimulus
+
+
+def boundary_thresholds(squares, bits=15):
+    """Thresholds near the reset values, then more until every bit has been 0 and 1."""
+    candidates = [value for value in range(2, 1 << bits) if value in squares and value - 1 in squares]
+    chosen = [min(candidates, key=lambda value: abs(value - target)) for target in (3016, 7896)]
+
+    def pairs(value):
+        return {(bit, (value >> bit) & 1) for bit in range(bits)}
+
+    missing = {(bit, level) for bit in range(bits) for level in (0, 1)}
+    for value in chosen:
+        missing -= pairs(value)
+    while missing:
+        best = max(candidates, key=lambda value: len(pairs(value) & missing))
+        chosen.append(best)
+        missing -= pairs(best)
+    return chosen
 
 
 CASES = {
