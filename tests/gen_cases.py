@@ -790,6 +790,47 @@ def boundary_thresholds(squares, bits=15):
     return chosen
 
 
+def case_mixed():
+    stimulus = Stimulus("mixed", 110)
+    rng = stimulus.rng
+    stimulus.garbage = True
+    carrier = Carrier(rng, phase=rng.uniform(-45.0, 45.0), walk=0.03, noise=3.0)
+    stimulus.power_up()
+
+    # random bursts, gaps, packets, held responses and resets together
+    burst = 0
+    low = 0
+    resets = 0
+    while stimulus.edge_count < 430:
+        if burst == 0:
+            burst = rng.randint(1, 40) if rng.random() < 0.7 else -rng.choice([1, 1, 2, 3, 5, 40])
+        if not stimulus.queue and rng.random() < 0.2:
+            choice = rng.random()
+            if choice < 0.35:
+                address = rng.choice([THR_INNER, THR_OUTER, OFFSET, WINDOW])
+                value = {THR_INNER: rng.randint(2000, 4000), THR_OUTER: rng.randint(6500, 9500),
+                         OFFSET: rng.randint(250, 400), WINDOW: rng.randrange(4)}[address]
+                stimulus.write(address, value)
+            elif choice < 0.55:
+                stimulus.write(COMMIT, 1)
+            elif choice < 0.65:
+                stimulus.write(STATUS, 1)
+            else:
+                stimulus.read(rng.choice(list(RESET_READS) + UNLISTED[:4]))
+        if low == 0 and resets < 3 and stimulus.edge_count > 60 and rng.random() < 0.01:
+            low = rng.randint(1, 6)
+            resets += 1
+        symbols = None
+        if burst > 0:
+            carrier.phase += rng.choice([0.0] * 20 + [rng.uniform(-20.0, 20.0)])
+            symbols = saturating(rng, carrier) if rng.random() < 0.05 else carrier()
+        stimulus.step(symbols, rst=0 if low else 1, out_ready=int(rng.random() < 0.7))
+        burst += -1 if burst > 0 else 1
+        low = max(0, low - 1)
+    stimulus.drain()
+    return stimulus
+
+
 CASES = {
     "workload": case_workload,
     "reset": case_reset,
@@ -800,6 +841,7 @@ CASES = {
     "empty": case_empty,
     "noise": case_noise,
     "extremes": case_extremes,
+    "mixed": case_mixed,
 }
 
 
