@@ -145,12 +145,16 @@ module cpr_lane_front (
 
   // decide the offset sign against the coarse angle and remove the offset
   logic       behind;
-  logic [9:0] fine_next;
+  logic [9:0] fine_full;
+  logic [9:2] fine_next;
 
   assign behind = 10'(phi4_line[15] - coarse_angle) >= 10'd512;
-  assign fine_next = behind ? phi4_line[15] + offset : phi4_line[15] - offset;
+  assign fine_full = behind ? phi4_line[15] + offset : phi4_line[15] - offset;
 
-  logic [9:0] fine_angle;
+  // keep only the bits that the vector index reads
+  assign fine_next = 8'(fine_full >> 2);
+
+  logic [9:2] fine_angle;
   logic       fine_middle;
 
   always_ff @(posedge stage_clock[16]) begin
@@ -163,7 +167,7 @@ module cpr_lane_front (
   logic signed [7:0] fine_sine;
 
   cpr_unit_vector fine_vector (
-      .angle(fine_angle),
+      .angle({fine_angle, 2'b00}),
       .cosine(fine_cosine),
       .sine(fine_sine)
   );

@@ -196,10 +196,10 @@ module cpr_tile #(
   // keep the last coarse estimate for a window that sums to zero
   logic       hold_clock;
   logic       hold_enable;
-  logic [9:0] coarse_line [16:26];
+  logic [9:0] coarse_hold;
 
   assign hold_enable = estimate_valid[15] | ~reset_n;
-  assign coarse_angle = coarse_zero ? coarse_line[16] : coarse_arctangent;
+  assign coarse_angle = coarse_zero ? coarse_hold : coarse_arctangent;
 
   cpr_clock_gate hold_gate (
       .clk(clk),
@@ -208,17 +208,17 @@ module cpr_tile #(
       .gated_clk(hold_clock)
   );
 
-  logic [9:0] coarse_hold;
-
   always_ff @(posedge hold_clock) begin
     coarse_hold <= reset_n ? coarse_angle : 10'd0;
   end
 
-  assign coarse_line[16] = coarse_hold;
+  // delay the coarse estimate for a fine window that sums to zero, without the bit that quartering drops
+  logic [9:1] coarse_line [16:26];
 
-  // delay the coarse estimate for a fine window that sums to zero
+  assign coarse_line[16] = coarse_hold[9:1];
+
   for (genvar stage = 17; stage <= 26; stage++) begin : coarse_pipe
-    logic [9:0] coarse_held;
+    logic [9:1] coarse_held;
 
     always_ff @(posedge stage_clock[stage]) begin
       coarse_held <= coarse_line[stage-1];
@@ -273,7 +273,7 @@ module cpr_tile #(
   logic [9:0] estimate_angle;
   logic [7:0] estimate_quarter;
 
-  assign estimate_angle = fine_zero ? coarse_line[26] : fine_arctangent;
+  assign estimate_angle = fine_zero ? {coarse_line[26], 1'b0} : fine_arctangent;
   assign estimate_quarter = 8'((estimate_angle + 10'd2) >> 2);
   assign est_out_valid = estimate_valid[27];
 
