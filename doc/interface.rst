@@ -180,9 +180,11 @@ nbr_prev_fine_in     in    1+22  west  previous tile's last-k fine sum, sampled 
 nbr_next_fine_in     in    1+22  east  next tile's first-k fine sum, sampled at edge 20
 ==================== ===== ===== ===== ==========================================
 
-Each link is a ``_valid`` bit and a ``_data[21:0]`` bus that holds the
-x component in bits 10:0 and the y component in bits 21:11, both two's
-complement. A link's data is 0 while its valid bit is low. The tile
+In the table, 1+22 means a ``_valid`` port and a ``_data[21:0]`` port.
+The data holds the x component in bits 10:0 and the y component in bits
+21:11, both two's complement, and is 0 while its valid bit is low.
+``sym_out_sat`` is 0 while ``sym_out_valid`` is low. ``est_out_data`` holds
+the last estimate while ``est_out_valid`` is low. The tile
 rotates the delayed symbols with the phase that arrives three cycles
 before they leave: ``phase_in`` sampled at edge ``p`` and ``sym_dly_data``
 sampled at edge ``p+1`` give ``sym_out`` after edge ``p+3``.
