@@ -156,16 +156,18 @@ Findings during design
      - Fix
      - Covered by
    * - D1
-     - Beyond about 18 degrees of carrier phase (modulo a quarter turn),
-       the middle points at 71.6 degrees cross an axis, fold into the
-       other quadrant and read the wrong offset sign. At 24 degrees with
-       an 8-symbol window (``WINDOW`` = 0) a tile took an estimate of 19
-       units against 68 and its symbols left 23 LSB from any point.
-     - high
-     - None yet. Windows of 12 symbols or more decided every ideal point
-       correctly in the same test. A fix would turn each middle symbol
-       by the coarse estimate (shift-and-add micro-rotations) before its
-       phase reference.
+     - The first window after a reset that holds only middle symbols
+       takes the hold value 0 as its coarse estimate. At a carrier phase
+       of 24 degrees with an 8-symbol window (``WINDOW`` = 0) one tile
+       decided half of its middle symbols against 0, took an estimate of
+       19 units against 68, and its symbols left up to 23 LSB from any
+       point. It ends with that tile's first window that has an inner or
+       outer symbol.
+     - low
+     - None yet. It needs a window of eight middle symbols in the first
+       cycle (probability 2^-8 for a tile), and larger windows make it
+       rarer still. A fix would hold back the tile's output flag until
+       its first coarse estimate exists.
      - ``test_constant_phase_quarter_turn[0]``, kept as an expected
        failure and listed as open
    * - D2

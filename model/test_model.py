@@ -56,8 +56,8 @@ def test_phase_reference_sign():
 
 FOLDED_MIDDLE = pytest.mark.xfail(
     strict=True,
-    reason="beyond about 20 degrees half of the middle points fold across an axis and take the "
-    "wrong offset; an 8-symbol window then gives a tile a wrong estimate (listed as open)")
+    reason="the first window after a reset with only middle symbols decides them against a coarse "
+    "estimate of 0; at 24 degrees that gives one tile a wrong estimate (listed as open)")
 
 
 @pytest.mark.parametrize("window", [pytest.param(0, marks=FOLDED_MIDDLE), 1, 2, 3])
