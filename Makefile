@@ -87,8 +87,8 @@ $(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n,))
 
 # Tile views for the top, from the stage named here, one corner a session
 TILE_VIEW_STAGE ?= route
-TILE_VIEWS = $(cpr_tile_DIR)/cpr_tile.lef
-TILE_LIBS = $(cpr_tile_DIR)/cpr_tile_ss.lib $(cpr_tile_DIR)/cpr_tile_ff.lib
+TILE_VIEWS = $(cpr_tile_DIR)/views/cpr_tile.lef
+TILE_LIBS = $(cpr_tile_DIR)/views/cpr_tile_ss.lib $(cpr_tile_DIR)/views/cpr_tile_ff.lib
 
 $(TILE_VIEWS) $(TILE_LIBS) &: $(cpr_tile_DIR)/$(TILE_VIEW_STAGE).odb flow/cpr_tile/views.tcl
 	for corner in slow fast; do \

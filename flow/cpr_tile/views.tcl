@@ -20,12 +20,14 @@ if {$::env(VIEW_STAGE) in {cts route eco}} {
 read_constraints $sdc
 estimate_parasitics -placement
 
+set views $::env(BUILD_DIR)/views
+file mkdir $views
 set tag [dict get {slow ss fast ff} $corner]
-write_timing_model -corner $corner $::env(BUILD_DIR)/cpr_tile_$tag.lib
+write_timing_model -corner $corner $views/cpr_tile_$tag.lib
 
 # Allow the mirrored and turned copies of the north row, which the abstract does not declare
 if {$corner eq "slow"} {
-    set lef $::env(BUILD_DIR)/cpr_tile.lef
+    set lef $views/cpr_tile.lef
     write_abstract_lef $lef
     set file [open $lef]
     set text [read $file]
