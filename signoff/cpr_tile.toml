@@ -14,6 +14,78 @@ sdc = ["constraints/cpr_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_tile.shift.sdc"]
 
+# Tile port budgets, derived in the specification from the top's stage plan
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sym_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sym_dly_data*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "phase_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "est_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+load_ff = 5
+
+[[timing.port]]
+name = "sym_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+load_ff = 5
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # the top's delay buffer, simulated around the tile by the top's bench
 [[macro]]
 name = "fakeram7_64x256"

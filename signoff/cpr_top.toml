@@ -14,6 +14,17 @@ sdc = ["constraints/cpr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_top.shift.sdc"]
 
+# Clock and reset pins: drive only, since the reset is asynchronous and passes the synchronizer
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
@@ -29,3 +40,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+
+# rst_n is asynchronous and reaches only the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, sampled by cpr_reset_sync and distributed as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "during shift the synchronizer's flip-flops are chain elements and the reset acts only through D"
