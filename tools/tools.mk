@@ -15,3 +15,7 @@ PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 # Simulation and equivalence
 SIM = poppy
 EQUIV = eqcheck
+
+# Simulator call of the scan and reset tests, which run from their own folders
+SIM_THREADS ?= 4
+SIM_RUN = $(CURDIR)/tools/simulate.sh
