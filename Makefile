@@ -123,3 +123,36 @@ checks-top: $(cpr_top_DIR)/place.odb
 	python3 scripts/check_channels.py $(cpr_top_DIR)/place.def --lef $(TILE_VIEWS) --max 10
 	python3 scripts/check_slvt.py $(cpr_top_DIR)/place.def --max 0.28
 	python3 scripts/check_floorplan.py cpr_top $(cpr_top_DIR)/place.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)
+
+# Netlists and parasitics of the routed levels
+VERIF_DIR ?= $(BUILD)/verif
+TILE_ROUTED ?= $(cpr_tile_DIR)/route.odb
+TOP_ROUTED ?= $(cpr_top_DIR)/route.odb
+VERIF_THREADS = 4
+export SIM_RUN SIM_THREADS
+
+.PHONY: netlist-tile netlist-top scan-tile scan-top
+
+$(VERIF_DIR)/%/final.v $(VERIF_DIR)/%/final.spef &: scripts/level_netlist.tcl
+	@echo "level: $* netlist and parasitics from $(LEVEL_ROUTED)"
+	@mkdir -p $(VERIF_DIR)/$*
+	LEVEL_DATABASE=$(LEVEL_ROUTED) LEVEL_NETLIST=$(VERIF_DIR)/$*/final.v LEVEL_PARASITICS=$(VERIF_DIR)/$*/final.spef \
+	$(PNR_RUN) scripts/level_netlist.tcl 2>&1 | tee $(VERIF_DIR)/$*/final.log | grep --line-buffered "^level:" \
+	|| { tail -20 $(VERIF_DIR)/$*/final.log; exit 1; }
+
+$(VERIF_DIR)/cpr_tile/final.v: LEVEL_ROUTED = $(TILE_ROUTED)
+$(VERIF_DIR)/cpr_tile/final.v: $(TILE_ROUTED)
+$(VERIF_DIR)/cpr_top/final.v: LEVEL_ROUTED = $(TOP_ROUTED)
+$(VERIF_DIR)/cpr_top/final.v: $(TOP_ROUTED)
+
+netlist-tile netlist-top scan-tile scan-top: PNR_THREADS = $(VERIF_THREADS)
+netlist-tile: $(VERIF_DIR)/cpr_tile/final.v
+netlist-top: $(VERIF_DIR)/cpr_top/final.v
+
+# Shift through every scan chain of a routed level, the top with the tile's netlist in each tile
+scan-tile: $(VERIF_DIR)/cpr_tile/final.v
+	python3 tests/scan/scan_shift.py $< --top cpr_tile --chains 4 --work $(VERIF_DIR)/scan_tile
+
+scan-top: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
+	python3 tests/scan/scan_shift.py $< --top cpr_top --chains 8 --lower $(VERIF_DIR)/cpr_tile/final.v \
+	  --model rtl/models/fakeram7_64x256.sv --work $(VERIF_DIR)/scan_top

@@ -49,7 +49,8 @@ Plan review
      - high
      - Every flip-flop resets through D, so during shift the
        synchronizer acts on nothing.
-     - scan shift simulation of the routed netlists (not built yet)
+     - scan shift simulation of the routed netlists, ``make scan-tile``
+       and ``make scan-top``
    * - R5
      - A window with no inner or outer symbol gives the arctangent a zero
        sum, which put one tile 44 degrees off.
