@@ -131,21 +131,21 @@ TOP_ROUTED ?= $(cpr_top_DIR)/route.odb
 VERIF_THREADS = 4
 export SIM_RUN SIM_THREADS
 
-.PHONY: netlist-tile netlist-top scan-tile scan-top
+.PHONY: netlist-tile netlist-top scan-tile scan-top fourstate fourstate-rtl fourstate-tile fourstate-top
 
 $(VERIF_DIR)/%/final.v $(VERIF_DIR)/%/final.spef &: scripts/level_netlist.tcl
 	@echo "level: $* netlist and parasitics from $(LEVEL_ROUTED)"
 	@mkdir -p $(VERIF_DIR)/$*
 	LEVEL_DATABASE=$(LEVEL_ROUTED) LEVEL_NETLIST=$(VERIF_DIR)/$*/final.v LEVEL_PARASITICS=$(VERIF_DIR)/$*/final.spef \
 	$(PNR_RUN) scripts/level_netlist.tcl 2>&1 | tee $(VERIF_DIR)/$*/final.log | grep --line-buffered "^level:" \
-	|| { tail -20 $(VERIF_DIR)/$*/final.log; exit 1; }
+	|| { tail -20 $(VERIF_DIR)/$*/final.log; rm -f $(VERIF_DIR)/$*/final.v $(VERIF_DIR)/$*/final.spef; exit 1; }
 
 $(VERIF_DIR)/cpr_tile/final.v: LEVEL_ROUTED = $(TILE_ROUTED)
 $(VERIF_DIR)/cpr_tile/final.v: $(TILE_ROUTED)
 $(VERIF_DIR)/cpr_top/final.v: LEVEL_ROUTED = $(TOP_ROUTED)
 $(VERIF_DIR)/cpr_top/final.v: $(TOP_ROUTED)
 
-netlist-tile netlist-top scan-tile scan-top: PNR_THREADS = $(VERIF_THREADS)
+netlist-tile netlist-top scan-tile scan-top fourstate fourstate-tile fourstate-top: PNR_THREADS = $(VERIF_THREADS)
 netlist-tile: $(VERIF_DIR)/cpr_tile/final.v
 netlist-top: $(VERIF_DIR)/cpr_top/final.v
 
@@ -156,3 +156,23 @@ scan-tile: $(VERIF_DIR)/cpr_tile/final.v
 scan-top: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	python3 tests/scan/scan_shift.py $< --top cpr_top --chains 8 --lower $(VERIF_DIR)/cpr_tile/final.v \
 	  --model rtl/models/fakeram7_64x256.sv --work $(VERIF_DIR)/scan_top
+
+# Control outputs known after a reset from an unknown state, on the RTL and the routed netlists
+fourstate-rtl:
+	python3 tests/reset/reset_unknown.py --top cpr_tile --rtl $(TILE_JSON) --work $(VERIF_DIR)/reset_rtl_tile
+	python3 tests/reset/reset_unknown.py --top cpr_top --rtl $(TOP_JSON) --work $(VERIF_DIR)/reset_rtl_top
+
+fourstate-tile: $(VERIF_DIR)/cpr_tile/final.v
+	python3 tests/reset/reset_unknown.py --top cpr_tile --netlist $< --work $(VERIF_DIR)/reset_tile
+
+fourstate-top: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
+	python3 tests/reset/reset_unknown.py --top cpr_top --netlist $< --lower $(VERIF_DIR)/cpr_tile/final.v \
+	  --work $(VERIF_DIR)/reset_top
+
+fourstate:
+	@failed=""; \
+	for part in rtl tile top; do \
+	  $(MAKE) --no-print-directory fourstate-$$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fourstate: FAIL on$$failed"; exit 1; fi; \
+	echo "fourstate: PASS on the RTL and both netlists"
