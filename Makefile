@@ -131,7 +131,7 @@ TOP_ROUTED ?= $(cpr_top_DIR)/route.odb
 VERIF_THREADS = 4
 export SIM_RUN SIM_THREADS
 
-.PHONY: netlist-tile netlist-top scan-tile scan-top fourstate fourstate-rtl fourstate-tile fourstate-top
+.PHONY: netlist-tile netlist-top scan-tile scan-top fourstate fourstate-rtl fourstate-tile fourstate-top flat-timing
 
 $(VERIF_DIR)/%/final.v $(VERIF_DIR)/%/final.spef &: scripts/level_netlist.tcl
 	@echo "level: $* netlist and parasitics from $(LEVEL_ROUTED)"
@@ -145,7 +145,7 @@ $(VERIF_DIR)/cpr_tile/final.v: $(TILE_ROUTED)
 $(VERIF_DIR)/cpr_top/final.v: LEVEL_ROUTED = $(TOP_ROUTED)
 $(VERIF_DIR)/cpr_top/final.v: $(TOP_ROUTED)
 
-netlist-tile netlist-top scan-tile scan-top fourstate fourstate-tile fourstate-top: PNR_THREADS = $(VERIF_THREADS)
+netlist-tile netlist-top scan-tile scan-top fourstate fourstate-tile fourstate-top flat-timing: PNR_THREADS = $(VERIF_THREADS)
 netlist-tile: $(VERIF_DIR)/cpr_tile/final.v
 netlist-top: $(VERIF_DIR)/cpr_top/final.v
 
@@ -176,3 +176,22 @@ fourstate:
 	done; \
 	if [ -n "$$failed" ]; then echo "fourstate: FAIL on$$failed"; exit 1; fi; \
 	echo "fourstate: PASS on the RTL and both netlists"
+
+# Flat timing of the top with every tile's netlist and parasitics, in both modes
+flat-timing: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
+	@mkdir -p $(VERIF_DIR)/flat
+	@rm -f $(VERIF_DIR)/flat/flat_timing*.txt
+	@failed=""; \
+	for mode in func shift; do \
+	  FLAT_MODE=$$mode FLAT_SDC=constraints/cpr_top.$$mode.sdc FLAT_REPORT_DIR=$(VERIF_DIR)/flat \
+	  FLAT_TOP_NETLIST=$(VERIF_DIR)/cpr_top/final.v FLAT_TOP_SPEF=$(VERIF_DIR)/cpr_top/final.spef \
+	  FLAT_TILE_NETLIST=$(VERIF_DIR)/cpr_tile/final.v FLAT_TILE_SPEF=$(VERIF_DIR)/cpr_tile/final.spef \
+	  SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" \
+	  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(VERIF_DIR)/flat/flat_$$mode.log | grep --line-buffered "^flat:" \
+	  || tail -20 $(VERIF_DIR)/flat/flat_$$mode.log; \
+	  grep -q "^flat: PASS" $(VERIF_DIR)/flat/flat_$$mode.log || failed="$$failed $$mode"; \
+	done; \
+	cat $(VERIF_DIR)/flat/flat_timing_func.txt $(VERIF_DIR)/flat/flat_timing_shift.txt > $(VERIF_DIR)/flat/flat_timing.txt; \
+	echo "flat: report $(VERIF_DIR)/flat/flat_timing.txt"; \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
+	echo "flat-timing: PASS in both modes at both corners"
