@@ -43,19 +43,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 4,
     "plusargs": [
-      "+case=workload",
+      "+case=workload +sustained",
       "+case=reset",
       "+case=gaps",
       "+case=config",
       "+case=windows",
       "+case=ramp",
       "+case=empty",
-      "+case=noise",
-      "+case=extremes"
+      "+case=noise +no_saturation",
+      "+case=extremes",
+      "+case=mixed"
     ],
-    "instance": "dut.u_tile0"
+    "instance": "dut.u_tile0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",

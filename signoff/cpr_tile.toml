@@ -96,3 +96,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+
+# Activity for power: the steady part of the sustained workload
+[power]
+workload = "case=workload,sustained"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -53,3 +53,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "during shift the synchronizer's flip-flops are chain elements and the reset acts only through D"
+
+# Activity for power: the steady part of the sustained workload
+[power]
+workload = "case=workload,sustained"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
