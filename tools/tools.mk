@@ -8,6 +8,9 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
+# Message that summarizes a synthesis run in its log
+SYNTH_SUMMARY = FLOW-040
+
 # Place and route (OpenROAD commands)
 PNR = laypnr
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
