@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# CI steps with a pass and fail count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED, last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log"
+    fi
+}
+
+# Model and its own tests
+step model python3 -m pytest -q model
+
+# Sign-off's function checks at both levels
+step signoff-tile signoff run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile
+step signoff-top signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+
+# Tile through global placement, with the floorplan and scan check
+step flow make ci-flow
+
+# Equivalence of that netlist with the RTL
+step equiv make equiv-ci
+
+# Sign-off's early checks of both levels
+step early-tile make early-tile
+step early-top make early-top
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
