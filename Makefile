@@ -124,6 +124,27 @@ checks-top: $(cpr_top_DIR)/place.odb
 	python3 scripts/check_slvt.py $(cpr_top_DIR)/place.def --max 0.28
 	python3 scripts/check_floorplan.py cpr_top $(cpr_top_DIR)/place.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)
 
+# Stage table of the routed tile at the slow corner. It reads the tile's layout as it stands and rebuilds nothing,
+# because the parasitics must belong to the same layout.
+STAGE_DIR ?= $(BUILD)/stage
+STAGE_PARASITICS ?= $(BUILD)/signoff/cpr_tile/parasitics/SS.spef
+STAGE_RECORD ?= runs/stage_table.rst
+STAGE_SDC ?= constraints/cpr_tile.func.sdc
+TILE_RECORD_ENV = SDC_FILE=$(STAGE_SDC) MACRO_LEF_FILES= MACRO_LIB_FILES=
+
+.PHONY: stage-table
+stage-table: PNR_THREADS = 4
+
+stage-table:
+	@mkdir -p $(STAGE_DIR)
+	@status=0; \
+	$(TILE_RECORD_ENV) STAGE_DATABASE=$(cpr_tile_DIR)/final.odb STAGE_PARASITICS=$(STAGE_PARASITICS) \
+	  STAGE_TABLE=$(STAGE_DIR)/stage_table.tsv STAGE_PATHS=$(STAGE_DIR)/stage_paths.txt \
+	  $(PNR_RUN) scripts/stage_table.tcl 2>&1 | tee $(STAGE_DIR)/stage_table.log | grep --line-buffered "^stage-table:" \
+	  || { grep -q "^stage-table: \(PASS\|FAIL\)" $(STAGE_DIR)/stage_table.log || tail -5 $(STAGE_DIR)/stage_table.log; status=1; }; \
+	python3 scripts/stage_table.py $(STAGE_DIR)/stage_table.tsv -o $(STAGE_RECORD) || status=1; \
+	exit $$status
+
 # Netlists and parasitics of the routed levels
 VERIF_DIR ?= $(BUILD)/verif
 TILE_ROUTED ?= $(cpr_tile_DIR)/route.odb
