@@ -124,16 +124,17 @@ checks-top: $(cpr_top_DIR)/place.odb
 	python3 scripts/check_slvt.py $(cpr_top_DIR)/place.def --max 0.28
 	python3 scripts/check_floorplan.py cpr_top $(cpr_top_DIR)/place.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)
 
-# Stage table of the routed tile at the slow corner. It reads the tile's layout as it stands and rebuilds nothing,
-# because the parasitics must belong to the same layout.
+# Stage table of the routed tile and the record of registers cloned from placed timing, at the slow corner. Both read
+# the tile's layouts as they stand and rebuild nothing, because the parasitics must belong to the same layout.
 STAGE_DIR ?= $(BUILD)/stage
 STAGE_PARASITICS ?= $(BUILD)/signoff/cpr_tile/parasitics/SS.spef
 STAGE_RECORD ?= runs/stage_table.rst
+CLONE_RECORD ?= runs/clone_record.rst
 STAGE_SDC ?= constraints/cpr_tile.func.sdc
 TILE_RECORD_ENV = SDC_FILE=$(STAGE_SDC) MACRO_LEF_FILES= MACRO_LIB_FILES=
 
-.PHONY: stage-table
-stage-table: PNR_THREADS = 4
+.PHONY: stage-table clone-record
+stage-table clone-record: PNR_THREADS = 4
 
 stage-table:
 	@mkdir -p $(STAGE_DIR)
@@ -144,6 +145,18 @@ stage-table:
 	  || { grep -q "^stage-table: \(PASS\|FAIL\)" $(STAGE_DIR)/stage_table.log || tail -5 $(STAGE_DIR)/stage_table.log; status=1; }; \
 	python3 scripts/stage_table.py $(STAGE_DIR)/stage_table.tsv -o $(STAGE_RECORD) || status=1; \
 	exit $$status
+
+clone-record:
+	@mkdir -p $(STAGE_DIR)
+	$(TILE_RECORD_ENV) CLONE_STAGE=place CLONE_DATABASE=$(cpr_tile_DIR)/place.odb CLONE_PARASITICS=placement \
+	  CLONE_NETLIST=$(cpr_tile_DIR)/synth.v CLONE_TABLE=$(STAGE_DIR)/clone_place.tsv \
+	  $(PNR_RUN) scripts/clone_record.tcl 2>&1 | tee $(STAGE_DIR)/clone_place.log | grep --line-buffered "^clone-record:" \
+	  || { tail -5 $(STAGE_DIR)/clone_place.log; exit 1; }
+	$(TILE_RECORD_ENV) CLONE_STAGE=final CLONE_DATABASE=$(cpr_tile_DIR)/final.odb CLONE_PARASITICS=$(STAGE_PARASITICS) \
+	  CLONE_NETLIST=$(cpr_tile_DIR)/synth.v CLONE_TABLE=$(STAGE_DIR)/clone_final.tsv \
+	  $(PNR_RUN) scripts/clone_record.tcl 2>&1 | tee $(STAGE_DIR)/clone_final.log | grep --line-buffered "^clone-record:" \
+	  || { tail -5 $(STAGE_DIR)/clone_final.log; exit 1; }
+	python3 scripts/clone_record.py $(STAGE_DIR)/clone_place.tsv $(STAGE_DIR)/clone_final.tsv -o $(CLONE_RECORD)
 
 # Netlists and parasitics of the routed levels
 VERIF_DIR ?= $(BUILD)/verif
