@@ -35,11 +35,11 @@ foreach corner $corners {
     read_spef -corner $corner $::env(FLAT_TOP_SPEF)
     foreach tile $tiles { read_spef -corner $corner -path $tile $::env(FLAT_TILE_SPEF) }
 }
+report_parasitic_annotation
 progress "parasitics read"
 
 # Read the mode's constraints behind the clock tree
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 progress "constraints $::env(FLAT_SDC) read"
