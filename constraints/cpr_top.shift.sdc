@@ -36,3 +36,11 @@ set_input_delay {*}$outside -max $shift_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Asynchronous reset
+# Bound rst_n as a wire only, as in functional mode, because it enters nothing but the synchronizer.
+set reset_bound 889
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_bound
+
+# Skip hold on rst_n, because scan_en selects the scan input of the synchronizer's first stage, so its D pin carries nothing.
+set_false_path -hold -from [get_ports rst_n]
