@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 # Every port
 # 2000 ps = 0.2 of the shift period: the tester's own skew and wire, the same on every pin.
 set shift_budget 2000
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set inputs [delete_from_list [all_inputs] [get_ports {clk rst_n}]]
 set_input_delay {*}$outside -max $shift_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
@@ -40,6 +40,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # Asynchronous reset
 # Bound rst_n as a wire only, as in functional mode, because it enters nothing but the synchronizer.
 set reset_bound 889
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_bound
 
 # Skip hold on rst_n, because scan_en selects the scan input of the synchronizer's first stage, so its D pin carries nothing.
