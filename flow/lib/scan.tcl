@@ -139,11 +139,34 @@ proc feed_pin {inst pin net} {
     $iterm connect $net
 }
 
+# Move the reset flip-flop nearest to a chain's end to its last place, so that scan_out is known after reset
+proc end_on_reset_flop {members} {
+    lassign [[lindex $members end] getLocation] end_x end_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $members {
+        if {[string match {*$_SDFF*} [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} { error "scan: no flip-flop with a reset value in a chain of [llength $members]" }
+    set last [lindex $members $best]
+    return [concat [lreplace $members $best $best] [list $last]]
+}
+
 # Stitch chains from scan_in[n] to scan_out[n]; QN feeds the next SI, so chains invert
 proc stitch_scan_chains {chains} {
     set ordered [order_chains [scan_flops] $chains]
     set chain 0
     foreach members $ordered {
+        set members [end_on_reset_flop $members]
         set previous [port_net "scan_in\[$chain\]"]
         foreach inst $members {
             [$inst findITerm SI] connect $previous
