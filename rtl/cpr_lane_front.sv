@@ -35,39 +35,46 @@ module cpr_lane_front (
     );
   end
 
-  // register the symbol
-  logic signed [7:0] in_phase;
-  logic signed [7:0] quadrature;
+  // fold the symbol into the first quadrant
+  logic signed [7:0] symbol_i;
+  logic signed [7:0] symbol_q;
+  logic        [7:0] folded_i;
+  logic        [7:0] folded_q;
+
+  assign symbol_i = symbol[15:8];
+  assign symbol_q = symbol[7:0];
+  assign folded_i = symbol_i[7] ? -symbol_i : symbol_i;
+  assign folded_q = symbol_q[7] ? -symbol_q : symbol_q;
+
+  // register the folded symbol
+  logic [7:0] magnitude_i;
+  logic [7:0] magnitude_q;
+  logic       same_sign;
 
   always_ff @(posedge stage_clock[3]) begin
-    in_phase <= symbol[15:8];
-    quadrature <= symbol[7:0];
+    magnitude_i <= folded_i;
+    magnitude_q <= folded_q;
+    same_sign <= symbol_i[7] == symbol_q[7];
   end
 
-  // fold into the first quadrant and form the phase reference
-  logic        [7:0]  magnitude_i;
-  logic        [7:0]  magnitude_q;
-  logic signed [8:0]  extended_i;
-  logic signed [8:0]  extended_q;
-  logic signed [8:0]  difference;
-  logic               same_sign;
-  logic signed [8:0]  reference_next;
+  // form the phase reference
+  logic signed [8:0] extended_i;
+  logic signed [8:0] extended_q;
+  logic signed [8:0] difference;
+  logic signed [8:0] reference_next;
 
-  assign magnitude_i = in_phase[7] ? -in_phase : in_phase;
-  assign magnitude_q = quadrature[7] ? -quadrature : quadrature;
   assign extended_i = {1'b0, magnitude_i};
   assign extended_q = {1'b0, magnitude_q};
   assign difference = extended_q - extended_i;
-  assign same_sign = in_phase[7] == quadrature[7];
   assign reference_next = same_sign ? difference : -difference;
 
-  // square the magnitude
-  logic signed [15:0] square_i;
-  logic signed [15:0] square_q;
-  logic        [15:0] power_next;
+  // square the magnitudes, unsigned because a magnitude of 128 needs all eight bits
+  logic [15:0] square_i;
+  logic [15:0] square_q;
+  logic [15:0] power_next;
 
-  assign square_i = in_phase * in_phase;
-  assign square_q = quadrature * quadrature;
+  assign square_i = magnitude_i * magnitude_i;
+  assign square_q = magnitude_q * magnitude_q;
   assign power_next = square_i + square_q;
 
   logic signed [8:0]  reference;
