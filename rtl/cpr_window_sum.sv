@@ -55,43 +55,51 @@ module cpr_window_sum #(
       .gated_clk(late_clock)
   );
 
-  // sum the lanes of each component
+  // add neighboring lanes in pairs
+  localparam int PAIRS = LANES / 2;
+
+  logic [PAIRS*9-1:0] pair_x;
+  logic [PAIRS*9-1:0] pair_y;
+
+  for (genvar j = 0; j < PAIRS; j++) begin : pairs
+    logic signed [7:0] even_x;
+    logic signed [7:0] even_y;
+    logic signed [7:0] odd_x;
+    logic signed [7:0] odd_y;
+
+    assign even_x = vector_x[16*j+:8];
+    assign even_y = vector_y[16*j+:8];
+    assign odd_x = vector_x[16*j+8+:8];
+    assign odd_y = vector_y[16*j+8+:8];
+    assign pair_x[9*j+:9] = 9'(even_x) + 9'(odd_x);
+    assign pair_y[9*j+:9] = 9'(even_y) + 9'(odd_y);
+  end
+
+  // sum the first k lanes for the previous tile
   logic signed [10:0] first_x;
   logic signed [10:0] first_y;
-  logic signed [10:0] own_x;
-  logic signed [10:0] own_y;
-  logic signed [8:0]  last_two_x;
-  logic signed [8:0]  last_two_y;
-  logic signed [9:0]  last_four_x;
-  logic signed [9:0]  last_four_y;
 
-  cpr_partial_sums #(.LANES(LANES)) partial_x (
-      .vector(vector_x),
+  cpr_partial_sums #(.LANES(LANES)) early_x (
+      .pairs(pair_x),
       .window(window),
       .first(first_x),
-      .own(own_x),
-      .last_two(last_two_x),
-      .last_four(last_four_x)
+      .last(),
+      .own()
   );
 
-  cpr_partial_sums #(.LANES(LANES)) partial_y (
-      .vector(vector_y),
+  cpr_partial_sums #(.LANES(LANES)) early_y (
+      .pairs(pair_y),
       .window(window),
       .first(first_y),
-      .own(own_y),
-      .last_two(last_two_y),
-      .last_four(last_four_y)
+      .last(),
+      .own()
   );
 
-  // register the first-k sums for the previous tile and the rest for the last-k choice
+  // register the first-k sums and the pairs, which the late stage sums again
   logic               early_load;
-  logic signed [10:0] own_x_1;
-  logic signed [10:0] own_y_1;
-  logic signed [8:0]  last_two_x_1;
-  logic signed [8:0]  last_two_y_1;
-  logic signed [9:0]  last_four_x_1;
-  logic signed [9:0]  last_four_y_1;
-  logic        [1:0]  window_1;
+  logic [PAIRS*9-1:0] pair_x_1;
+  logic [PAIRS*9-1:0] pair_y_1;
+  logic [1:0]         window_1;
 
   assign early_load = valid[0] & reset_n;
 
@@ -100,36 +108,32 @@ module cpr_window_sum #(
   end
 
   always_ff @(posedge stage_clock[0]) begin
-    own_x_1 <= own_x;
-    own_y_1 <= own_y;
-    last_two_x_1 <= last_two_x;
-    last_two_y_1 <= last_two_y;
-    last_four_x_1 <= last_four_x;
-    last_four_y_1 <= last_four_y;
+    pair_x_1 <= pair_x;
+    pair_y_1 <= pair_y;
     window_1 <= window;
   end
 
-  // pick the last-k sums for the next tile
+  // sum the last k lanes for the next tile and all lanes for the own window
   logic signed [10:0] last_x;
   logic signed [10:0] last_y;
+  logic signed [10:0] own_x;
+  logic signed [10:0] own_y;
 
-  always_comb begin
-    case (window_1)
-      2'd0: last_x = 11'sd0;
-      2'd1: last_x = 11'(last_two_x_1);
-      2'd2: last_x = 11'(last_four_x_1);
-      default: last_x = own_x_1;
-    endcase
-  end
+  cpr_partial_sums #(.LANES(LANES)) late_x (
+      .pairs(pair_x_1),
+      .window(window_1),
+      .first(),
+      .last(last_x),
+      .own(own_x)
+  );
 
-  always_comb begin
-    case (window_1)
-      2'd0: last_y = 11'sd0;
-      2'd1: last_y = 11'(last_two_y_1);
-      2'd2: last_y = 11'(last_four_y_1);
-      default: last_y = own_y_1;
-    endcase
-  end
+  cpr_partial_sums #(.LANES(LANES)) late_y (
+      .pairs(pair_y_1),
+      .window(window_1),
+      .first(),
+      .last(last_y),
+      .own(own_y)
+  );
 
   // drive the late links and hold the own sums
   logic               late_load;
@@ -144,8 +148,8 @@ module cpr_window_sum #(
   end
 
   always_ff @(posedge stage_clock[1]) begin
-    own_x_2 <= own_x_1;
-    own_y_2 <= own_y_1;
+    own_x_2 <= own_x;
+    own_y_2 <= own_y;
   end
 
   // capture the neighbors, dropping the data of an invalid one whatever its link holds
