@@ -69,8 +69,9 @@ set register_edges {
 
     front[*].lane.input_gate.u_cell            3
     front[*].lane.gate[S].stage_gate.u_cell    S
-    front[*].lane.in_phase                     3
-    front[*].lane.quadrature                   3
+    front[*].lane.magnitude_i                  3
+    front[*].lane.magnitude_q                  3
+    front[*].lane.same_sign                    3
     front[*].lane.reference                    4
     front[*].lane.power                        4
     front[*].lane.phi4                         5
@@ -113,12 +114,8 @@ set window_edges {
     early_gate.u_cell           7   18
     late_gate.u_cell            8   19
     previous_early_data         7   18
-    own_x_1                     7   18
-    own_y_1                     7   18
-    last_two_x_1                7   18
-    last_two_y_1                7   18
-    last_four_x_1               7   18
-    last_four_y_1               7   18
+    pair_x_1                    7   18
+    pair_y_1                    7   18
     window_1                    7   18
     previous_late_data          8   19
     next_late_data              8   19
