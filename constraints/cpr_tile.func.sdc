@@ -39,8 +39,9 @@ set_input_delay {*}$outside -max $delayed_budget [get_ports sym_dly_data*]
 set_input_delay {*}$outside -min 0 [get_ports sym_dly_data*]
 
 # Unwrapped phase
-# 445 ps = half the period: the unwrap output register sits mid-spine, so the wire takes the longer share.
-set phase_budget 445
+# 520 ps = 0.58 of the period: the phase register sits in the spine's center channel, up to about 250 um of
+# buffered wire from the farthest lane pins, so the wire takes the longer share.
+set phase_budget 520
 set_input_delay {*}$outside -max $phase_budget [get_ports phase_in_*]
 set_input_delay {*}$outside -min 0 [get_ports phase_in_*]
 

@@ -129,12 +129,14 @@ Second review
        arctangent stage holds two iterations, so the longest and shortest
        stages cannot come within 178 ps (20% of the period).
      - medium
-     - Own-lane sums are split across the early and late link stages,
-       and the unfold of each arctangent moves into the following stage
-       with the decision or estimate logic. Whether the band is met is
-       read from placed and routed timing.
-     - ``flow/scripts/stage_table.tcl`` on the placed tile (open until
-       it passes)
+     - The unfold of each arctangent moves into the following stage with
+       the decision or estimate logic. The fold of each symbol moves
+       ahead of the tile's input registers. The late link stages add the
+       lane pairs registered at the early stage into the own and last-k
+       sums. The phase input, a port stage, takes a budget of 520 ps
+       because its far register sits in the center channel.
+     - ``scripts/stage_table.tcl`` on the routed tile, recorded in
+       ``runs/stage_table.rst``
    * - S4
      - The plan did not say which symbols a configuration change applies
        to, so a window change mixed two settings over about 704 symbols.

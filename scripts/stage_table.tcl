@@ -21,12 +21,12 @@ proc fail {text} {
 
 # Stages of the tile, by the edge that registers them
 set stage_names {
-    3  "input registers"
-    4  "fold, squares, phase reference"
+    3  "fold, input registers"
+    4  "squares, phase reference"
     5  "ring decision and gain, phi4"
     6  "coarse unit vectors"
-    7  "first-k sums, early link"
-    8  "last-k and own sums, late links"
+    7  "first-k and pair sums, early link"
+    8  "last-k and own sums from pairs, late links"
     9  "coarse neighbor capture"
     10 "coarse window sum, zero flag"
     11 "coarse arctangent: fold, iteration 0"
@@ -36,8 +36,8 @@ set stage_names {
     15 "coarse arctangent: iterations 7 and 8, rounding"
     16 "unfold, zero rule, middle decision, f"
     17 "fine unit vectors"
-    18 "first-k fine sums, early link"
-    19 "last-k and own fine sums, late links"
+    18 "first-k and pair fine sums, early link"
+    19 "last-k and own fine sums from pairs, late links"
     20 "fine neighbor capture"
     21 "fine window sum, zero flag"
     22 "fine arctangent: fold, iteration 0"
