@@ -1,6 +1,7 @@
 # Tile timing ECO on the routed database
 
 load_stage route 1
+free_scan_enable
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 

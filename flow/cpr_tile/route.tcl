@@ -1,6 +1,7 @@
 # Tile routing
 
 load_stage cts 1
+free_scan_enable
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route globally and repair on the global routes

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+free_scan_enable
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

@@ -232,3 +232,9 @@ proc stitch_top_chains {chains tile_chains} {
         puts "stage: $::env(LEVEL) scan chain $chain: [llength $members] flip-flops, then [$tile getName]"
     }
 }
+
+# Free scan_en from its case analysis, so that repairs and reports also see the scan paths of shift mode
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    puts "stage: $::env(LEVEL) scan_en free, shift paths timed"
+}
