@@ -13,8 +13,8 @@ TOP_JSON ?= designs/cpr_top.json
 VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
-.PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
+.PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile final-tile \
+        floorplan-top gplace-top place-top cts-top route-top eco-top final-top ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
@@ -29,10 +29,18 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 
-# Layout stages in order, each saving <stage>.odb and <stage>.def
-STAGES = floorplan gplace place cts route eco
+# Layout stages in order, each saving <stage>.odb and <stage>.def; final takes the stage named by FINAL_FROM
+STAGES = floorplan gplace place cts route eco final
+FINAL_FROM ?= route
 
-# level, short name, design file, macro LEFs and Liberty for layout, black boxes, resets, macro Liberty for synthesis
+# Merge of the final layout with the cell layouts; SRAMs of the kit have none
+GDS_MERGE = python3 scripts/merge_gds.py
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY = $(SRAM)
+
+# level, short name, design file, macro LEFs and Liberty for layout, black boxes, resets, macro Liberty for synthesis,
+# layouts of hardened blocks
 define level_rules
 $(1)_DIR = $(BUILD)/$(1)
 $(1)_FILES = $$(call design_files,$(3))
@@ -63,6 +71,8 @@ $$($(1)_DIR)/route.sum: $$($(1)_DIR)/cts.sum FORCE
 	$$(call digest,$$< flow/$(1)/route.tcl)
 $$($(1)_DIR)/eco.sum: $$($(1)_DIR)/route.sum FORCE
 	$$(call digest,$$< flow/$(1)/eco.tcl)
+$$($(1)_DIR)/final.sum: $$($(1)_DIR)/$(FINAL_FROM).sum FORCE
+	$$(call digest,$$< flow/$(1)/final.tcl,$(FINAL_FROM))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sum | $$($(1)_DIR)/synth.v
 $$($(1)_DIR)/gplace.odb: $$($(1)_DIR)/gplace.sum | $$($(1)_DIR)/floorplan.odb
@@ -70,14 +80,21 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sum | $$($(1)_DIR)/gplace.odb
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sum | $$($(1)_DIR)/place.odb
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sum | $$($(1)_DIR)/cts.odb
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sum | $$($(1)_DIR)/route.odb
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.sum | $$($(1)_DIR)/$(FINAL_FROM).odb
 
 $(foreach stage,$(STAGES),$$($(1)_DIR)/$(stage).odb):
 	@echo "layout: $(1) $$(basename $$(notdir $$@))"
-	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$$($(1)_DIR) \
+	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$$($(1)_DIR) FINAL_FROM=$(FINAL_FROM) \
 	SDC_FILE=constraints/$(1).func.sdc MACRO_LEF_FILES="$(4)" MACRO_LIB_FILES="$(5)" \
 	$(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $$(basename $$@).log | grep --line-buffered "^stage:" || { tail -30 $$(basename $$@).log; exit 1; }
 
 $(foreach stage,$(STAGES),$(stage)-$(2)): %-$(2): $$($(1)_DIR)/%.odb
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb scripts/merge_gds.py $(9)
+	$(GDS_MERGE) $$($(1)_DIR)/final.def --tech $(KLAYOUT_TECH) --lef $(LEF_FILES) $(4) \
+	  --cells $(CELL_GDS) $(if $(9),--blocks $(9)) --allow-empty '$(GDS_ALLOW_EMPTY)' -o $$@
+
+final-$(2): $$($(1)_DIR)/final.gds
 
 clean-$(2):
 	rm -rf $$($(1)_DIR)
@@ -86,7 +103,7 @@ endef
 $(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n,))
 
 # Tile views for the top, from the stage named here, one corner a session
-TILE_VIEW_STAGE ?= route
+TILE_VIEW_STAGE ?= final
 TILE_VIEWS = $(cpr_tile_DIR)/views/cpr_tile.lef
 TILE_LIBS = $(cpr_tile_DIR)/views/cpr_tile_ss.lib $(cpr_tile_DIR)/views/cpr_tile_ff.lib
 
@@ -99,7 +116,7 @@ $(TILE_VIEWS) $(TILE_LIBS) &: $(cpr_tile_DIR)/$(TILE_VIEW_STAGE).odb flow/cpr_ti
 
 views-tile: $(TILE_VIEWS) $(TILE_LIBS)
 
-$(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB)))
+$(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB),$(cpr_tile_DIR)/final.gds))
 
 # Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply

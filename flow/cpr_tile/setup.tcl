@@ -33,6 +33,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 5
 
+# Abstract for the top: exact shapes this far from the edge
+set abstract_edge_detail 1
+
 # Fill, in every flavour in use, since each needs its own
 set fill_cells {}
 foreach tag $::env(VT_TAGS) {

@@ -13,22 +13,33 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-if {$::env(VIEW_STAGE) in {cts route eco}} {
+set routed [expr {$::env(VIEW_STAGE) in {route eco final}}]
+set ::clock_tree_built 0
+if {$routed || $::env(VIEW_STAGE) eq "cts"} {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
 }
 read_constraints $sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# Time a routed tile on its extracted wires, an earlier stage on estimates
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set views $::env(BUILD_DIR)/views
 file mkdir $views
 set tag [dict get {slow ss fast ff} $corner]
 write_timing_model -corner $corner $views/cpr_tile_$tag.lib
 
-# Allow the mirrored and turned copies of the north row, which the abstract does not declare
+# Keep the exact shapes near the edge, where the top's wires reach the pins, and close the inside, which the
+# top leaves to the tile; grown shapes would merge over the pins. Allow the mirrored and turned copies of the
+# north row, which the abstract does not declare.
 if {$corner eq "slow"} {
     set lef $views/cpr_tile.lef
-    write_abstract_lef $lef
+    write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_detail $lef
     set file [open $lef]
     set text [read $file]
     close $file

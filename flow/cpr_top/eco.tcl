@@ -17,6 +17,8 @@ filler_placement $fill_cells
 check_placement
 check_supply_connections 1
 
+# Save ahead of extraction, which drops the router's patches
+save_stage eco
+
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing eco
-save_stage eco
