@@ -36,8 +36,8 @@ set south_y [snap $die_margin_y $row_height]
 set north_y [snap [expr {$die_height - $die_margin_y - $tile_height}] $row_height]
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$die_margin_x + $column * $tile_pitch}]
-    place_inst -name u_tile$column -location [list $x $south_y] -orientation R0 -status FIRM
-    place_inst -name u_tile[expr {7 - $column}] -location [list $x $north_y] -orientation R180 -status FIRM
+    place_macro_on_tracks u_tile$column $x $south_y R0
+    place_macro_on_tracks u_tile[expr {7 - $column}] $x $north_y R180
 }
 
 # Place each SRAM pair over the channel of its tile pair, bank A mirrored so both face the register column
@@ -52,8 +52,8 @@ dict for {column place} $sram_rows {
     set y [snap $y $row_height]
     set a_x [snap [expr {$centre - $register_column / 2.0 - $sram_width}] $site_width]
     set b_x [snap [expr {$centre + $register_column / 2.0}] $site_width]
-    place_inst -name $column.u_bank_a.u_macro -location [list $a_x $y] -orientation MY -status FIRM
-    place_inst -name $column.u_bank_b.u_macro -location [list $b_x $y] -orientation R0 -status FIRM
+    place_macro_on_tracks $column.u_bank_a.u_macro $a_x $y MY
+    place_macro_on_tracks $column.u_bank_b.u_macro $b_x $y R0
 }
 
 puts "stage: cpr_top tiles and SRAMs placed"

@@ -65,6 +65,17 @@ proc check_macros {} {
         if {[$master getSymmetryY]} { lappend allowed MY }
         if {[$master getSymmetryX] && [$master getSymmetryY]} { lappend allowed R180 }
         if {$orient ni $allowed} { lappend faults "$name has orientation $orient, outside $allowed" }
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+            lassign [track_pattern $layer] origin pitch
+            set pin [$iterm getBBox]
+            set centre [expr {[$layer getDirection] eq "HORIZONTAL" ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]
+            if {($centre - $origin) % $pitch} { incr off_track }
+        }
+        if {$off_track} { lappend faults "$name has $off_track signal pins off the routing tracks" }
         foreach {other other_box} $boxes {
             if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
                 [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {

@@ -96,3 +96,66 @@ proc check_pins_placed {} {
     }
     if {[llength $loose]} { error "pins: [llength $loose] ports left unplaced, such as [lrange $loose 0 4]" }
 }
+
+# Greatest common divisor
+proc gcd {a b} {
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    return $a
+}
+
+# Track origin and pitch of a layer, across its preferred direction, in database units
+proc track_pattern {layer} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set lines [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+# Place a macro near x y (microns, lower left corner), with every signal pin on a track of its layer and the
+# corner on the site grid, inside the core
+proc place_macro_on_tracks {name x y orientation} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+
+    # Steps that keep both grids: the site and every pin layer's track pitch
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [dict create x [$site getWidth] y [$site getHeight]]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+                set pitch [lindex [track_pattern $layer] 1]
+                set now [dict get $step $axis]
+                dict set step $axis [expr {$now / [gcd $now $pitch] * $pitch}]
+                set track_pitch($axis) $pitch
+            }
+        }
+    }
+
+    # Move along the tracks to the nearest place on the site grid that stays in the core
+    set core [$block getCoreArea]
+    set box [$inst getBBox]
+    set at [dict create x [$box xMin] y [$box yMin]]
+    set low [dict create x [$core xMin] y [$core yMin]]
+    set room [dict create x [expr {[$core xMax] - [$box xMax]}] y [expr {[$core yMax] - [$box yMax]}]]
+    foreach axis {x y} {
+        set site_step [expr {$axis eq "x" ? [$site getWidth] : [$site getHeight]}]
+        set pitch [expr {[info exists track_pitch($axis)] ? $track_pitch($axis) : $site_step}]
+        set best ""
+        for {set move [expr {-[dict get $step $axis]}]} {$move <= [dict get $step $axis]} {incr move $pitch} {
+            set place [expr {[dict get $at $axis] + $move}]
+            if {($place - [dict get $low $axis]) % $site_step} continue
+            if {$place < [dict get $low $axis] || $move > [dict get $room $axis]} continue
+            if {$best eq "" || abs($move) < abs($best)} { set best $move }
+        }
+        if {$best eq ""} { error "floorplan: no place for $name on the tracks and sites along $axis" }
+        dict set at $axis [expr {[dict get $at $axis] + $best}]
+    }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list [ord::dbu_to_microns [dict get $at x]] [ord::dbu_to_microns [dict get $at y]]] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
