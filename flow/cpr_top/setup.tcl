@@ -34,6 +34,11 @@ set place_density 0.6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+
+# SRAM clocks: lead on the registers at the fast corner, buffer, and tree nets to try for each
+set sram_clock_lead 50
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_tap_tries 12
 set hold_margin 5
 
 # Fill, in every flavour in use, since each needs its own
