@@ -11,7 +11,7 @@ TILE_JSON ?= designs/cpr_tile.json
 TOP_JSON ?= designs/cpr_top.json
 
 VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
-export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
 .PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile final-tile \
         floorplan-top gplace-top place-top cts-top route-top eco-top final-top ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
@@ -106,15 +106,16 @@ $(eval $(call level_rules,cpr_tile,tile,$(TILE_JSON),,,,rst_n,))
 TILE_VIEW_STAGE ?= final
 TILE_VIEWS = $(cpr_tile_DIR)/views/cpr_tile.lef
 TILE_LIBS = $(cpr_tile_DIR)/views/cpr_tile_ss.lib $(cpr_tile_DIR)/views/cpr_tile_ff.lib
+TILE_TYPICAL_LIB = $(cpr_tile_DIR)/views/cpr_tile_tt.lib
 
-$(TILE_VIEWS) $(TILE_LIBS) &: $(cpr_tile_DIR)/$(TILE_VIEW_STAGE).odb flow/cpr_tile/views.tcl
-	for corner in slow fast; do \
+$(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB) &: $(cpr_tile_DIR)/$(TILE_VIEW_STAGE).odb flow/cpr_tile/views.tcl
+	for corner in slow fast typical; do \
 	  LEVEL=cpr_tile STAGE=views VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=$$corner BUILD_DIR=$(cpr_tile_DIR) \
 	  SDC_FILE=constraints/cpr_tile.func.sdc MACRO_LEF_FILES= MACRO_LIB_FILES= \
 	  $(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $(cpr_tile_DIR)/views_$$corner.log | grep --line-buffered "^stage:" || exit 1; \
 	done
 
-views-tile: $(TILE_VIEWS) $(TILE_LIBS)
+views-tile: $(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB)
 
 $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB),$(cpr_tile_DIR)/final.gds))
 

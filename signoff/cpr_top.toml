@@ -33,7 +33,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "cpr_tile"
 lef = "build/cpr_tile/views/cpr_tile.lef"
 gds = "build/cpr_tile/final.gds"
-lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", fast = "build/cpr_tile/views/cpr_tile_ff.lib" }
+lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", typical = "build/cpr_tile/views/cpr_tile_tt.lib", fast = "build/cpr_tile/views/cpr_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -31,7 +31,7 @@ if {$routed} {
 
 set views $::env(BUILD_DIR)/views
 file mkdir $views
-set tag [dict get {slow ss fast ff} $corner]
+set tag [dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -corner $corner $views/cpr_tile_$tag.lib
 
 # Keep the exact shapes near the edge, where the top's wires reach the pins, and close the inside, which the

@@ -3,18 +3,18 @@
 proc read_views {{corners {slow fast}}} {
     define_corners {*}$corners
     foreach lef [concat $::env(LEF_FILES) $::env(MACRO_LEF_FILES)] { read_lef $lef }
-    set libraries [dict create slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
+    set libraries [dict create slow LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES]
     foreach corner $corners {
-        foreach lib [concat [dict get $libraries $corner] [macro_libs $corner]] { read_liberty -corner $corner $lib }
+        foreach lib [concat $::env([dict get $libraries $corner]) [macro_libs $corner]] { read_liberty -corner $corner $lib }
     }
 }
 
-# Macro Liberty for a corner: the SRAM's typical view serves both, a hardened tile has one a corner
+# Macro Liberty for a corner: the SRAM's typical view serves all, a hardened tile has one a corner
 proc macro_libs {corner} {
     set libs {}
     foreach lib $::env(MACRO_LIB_FILES) {
-        if {[regexp {_(ss|ff)\.lib$} $lib -> view]} {
-            if {($view eq "ss") != ($corner eq "slow")} continue
+        if {[regexp {_(ss|tt|ff)\.lib$} $lib -> view]} {
+            if {$view ne [dict get {slow ss typical tt fast ff} $corner]} continue
         }
         lappend libs $lib
     }
