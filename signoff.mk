@@ -1,0 +1,33 @@
+# Whole sign-off of both levels, the project's own checks and the hand-off views
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+.PHONY: signoff signoff-tile signoff-top project-checks handoff
+
+# Sign-off reads the final layouts and the tile's views; the top's levels check needs the tile's verdict first
+signoff-tile: $(cpr_tile_DIR)/final.gds views-tile
+	signoff run signoff/cpr_tile.toml
+
+signoff-top: $(cpr_top_DIR)/final.gds
+	signoff run signoff/cpr_top.toml
+
+# The project's checks of what sign-off does not measure, on the final layouts
+project-checks: TILE_ROUTED = $(cpr_tile_DIR)/final.odb
+project-checks: TOP_ROUTED = $(cpr_top_DIR)/final.odb
+
+signoff:
+	scripts/signoff_steps.sh
+
+# Views that chip integration takes: tile LEF, GDS and Liberty; netlists, parasitics and constraints of both levels
+handoff: $(cpr_tile_DIR)/final.gds $(cpr_top_DIR)/final.gds views-tile
+	$(MAKE) netlist-tile netlist-top TILE_ROUTED=$(cpr_tile_DIR)/final.odb TOP_ROUTED=$(cpr_top_DIR)/final.odb
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(TILE_VIEWS) $(TILE_LIBS) $(HANDOFF_DIR)/
+	for level in cpr_tile cpr_top; do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
+	  cp $(VERIF_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $(VERIF_DIR)/$$level/final.spef $(HANDOFF_DIR)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
+	done
+	@ls $(HANDOFF_DIR)
+	@echo "handoff: views in $(HANDOFF_DIR)"
