@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/kit.mk
 
 BUILD ?= build
@@ -13,11 +14,15 @@ TOP_JSON ?= designs/cpr_top.json
 VT_TAGS = $(foreach vt,$(VT),$(call vt_tag,$(vt)))
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES LEF_FILES DONT_USE_CELLS PRIMARY_TAG VT_TAGS
 
-.PHONY: all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile final-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top final-top ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
+# CI: the README's test command
+.PHONY: ci equiv-ci all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile final-tile \
+        floorplan-top gplace-top place-top cts-top route-top eco-top final-top pictures ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
+
+ci:
+	scripts/ci_steps.sh
 
 design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1) 2>/dev/null)
 design_incs = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(1) 2>/dev/null)
@@ -55,7 +60,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_BLACKBOXES="$(6)" MACRO_LIB_FILES="$(8)" \
 	SYNTH_RESETS="$(7)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH_RUN) > $$($(1)_DIR)/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $$($(1)_DIR)/synth.log || true
+	@grep -h "$(SYNTH_SUMMARY)" $$($(1)_DIR)/synth.log || true
 
 synth-$(2): $$($(1)_DIR)/synth.v
 
@@ -123,6 +128,14 @@ $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SR
 # an illegal macro or an unconnected supply
 ci-flow: gplace-tile
 	python3 scripts/check_floorplan.py cpr_tile $(cpr_tile_DIR)/gplace.def --lef $(LEF_FILES)
+
+# Netlist of the tile's global placement, proved equal to the RTL
+$(cpr_tile_DIR)/gplace.v: $(cpr_tile_DIR)/gplace.odb flow/lib/netlist.tcl
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(PNR_RUN) flow/lib/netlist.tcl 2>&1 | grep --line-buffered "^netlist:"
+
+$(eval $(call equiv_rules,cpr_tile,$(cpr_tile_DIR)/gplace.v,$(cpr_tile_DIR)/stages,,,$(TILE_JSON)))
+
+equiv-ci: equiv-cpr_tile
 
 # Sign-off's early checks of the constraints and taps, on the placed tile and the synthesized top
 early-tile: $(cpr_tile_DIR)/gplace.odb
@@ -247,3 +260,5 @@ flat-timing: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	echo "flat: report $(VERIF_DIR)/flat/flat_timing.txt"; \
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "flat-timing: PASS in both modes at both corners"
+
+include signoff.mk
