@@ -261,4 +261,25 @@ flat-timing: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "flat-timing: PASS in both modes at both corners"
 
+# Clock arrival of both levels, and of each tile's port registers against the top registers they exchange data
+# with, in the flat session of flat-timing. The record is written on a failure too.
+CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_RECORD ?= runs/clock_arrival.rst
+
+.PHONY: clock-report
+clock-report: PNR_THREADS = $(VERIF_THREADS)
+clock-report: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
+	@mkdir -p $(CLOCK_DIR)
+	@echo "clock: layouts $(TOP_ROUTED) and $(TILE_ROUTED)"
+	@FLAT_MODE=func FLAT_SDC=constraints/cpr_top.func.sdc FLAT_REPORT_DIR=$(CLOCK_DIR) \
+	  FLAT_TOP_NETLIST=$(VERIF_DIR)/cpr_top/final.v FLAT_TOP_SPEF=$(VERIF_DIR)/cpr_top/final.spef \
+	  FLAT_TILE_NETLIST=$(VERIF_DIR)/cpr_tile/final.v FLAT_TILE_SPEF=$(VERIF_DIR)/cpr_tile/final.spef \
+	  SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" CLOCK_TOP_ROUTED=$(TOP_ROUTED) CLOCK_TILE_ROUTED=$(TILE_ROUTED) \
+	  CLOCK_COMMIT="commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- scripts constraints || echo ', with local changes')" \
+	  CLOCK_RECORD=$(CLOCK_RECORD) CLOCK_TABLE=$(CLOCK_DIR)/clock_arrival.tsv CLOCK_THREADS=$(PNR_THREADS) \
+	  $(PNR_RUN) scripts/clock_arrival.tcl 2>&1 | tee $(CLOCK_DIR)/clock_arrival.log | grep --line-buffered "^clock:\|^flat: \(PASS\|FAIL\)" \
+	  || tail -20 $(CLOCK_DIR)/clock_arrival.log
+	@grep -q "^clock: PASS" $(CLOCK_DIR)/clock_arrival.log || { echo "clock-report: FAIL, see $(CLOCK_DIR)/clock_arrival.log"; exit 1; }
+	@echo "clock-report: PASS, record $(CLOCK_RECORD)"
+
 include signoff.mk
