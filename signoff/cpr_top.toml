@@ -25,6 +25,15 @@ name = "rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 
+# Scan chain ends in functional mode: no data in operation, a tenth of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.09]
+output_ns = [0.0, 0.09]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
