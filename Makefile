@@ -278,7 +278,7 @@ clock-report: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	  CLOCK_COMMIT="commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- scripts constraints || echo ', with local changes')" \
 	  CLOCK_RECORD=$(CLOCK_RECORD) CLOCK_TABLE=$(CLOCK_DIR)/clock_arrival.tsv CLOCK_THREADS=$(PNR_THREADS) \
 	  $(PNR_RUN) scripts/clock_arrival.tcl 2>&1 | tee $(CLOCK_DIR)/clock_arrival.log | grep --line-buffered "^clock:\|^flat: \(PASS\|FAIL\)" \
-	  || tail -20 $(CLOCK_DIR)/clock_arrival.log
+	  || grep -q "^clock: \(PASS\|FAIL\)" $(CLOCK_DIR)/clock_arrival.log || tail -20 $(CLOCK_DIR)/clock_arrival.log
 	@grep -q "^clock: PASS" $(CLOCK_DIR)/clock_arrival.log || { echo "clock-report: FAIL, see $(CLOCK_DIR)/clock_arrival.log"; exit 1; }
 	@echo "clock-report: PASS, record $(CLOCK_RECORD)"
 

@@ -65,7 +65,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 clock_progress "[dict size $register_pins] registers"
 
-# Keep the registers among pins found by a walk, or their instances
+# Registers among the pins that a walk found, by instance, and of one tile where it is named
 proc registers_in {pins {owner ""}} {
     set found {}
     foreach pin $pins {
@@ -88,7 +88,7 @@ foreach tile $tiles {
     set outputs {}
     foreach pin [get_pins $tile/*] {
         set port [get_property $pin name]
-        if {[string match clk $port] || [string match scan_* $port]} continue
+        if {$port eq "clk" || [string match scan_* $port]} continue
         if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
     }
     set inner [concat \
@@ -128,11 +128,25 @@ foreach sram $srams {
         [llength [dict get $sram_takers $sram]] take its data"
 }
 
+# Root of each tile's tree: the top's buffer that drives its clock pin, because a pin of the hierarchy has no
+# arrival of its own
+set tile_roots [dict create]
+foreach tile $tiles {
+    dict set tile_roots $tile [lmap pin [get_fanin -to [get_pins $tile/clk] -pin_levels 1 -flat] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} continue
+        set pin
+    }]
+}
+
 # Fail on any empty group, since its figures would mean nothing
 set empty {}
+foreach tile $tiles {
+    if {[llength [dict get $tile_roots $tile]] == 0} { lappend empty "$tile clock root" }
+}
 if {[llength $top_partners] == 0} { lappend empty "top registers" }
 foreach tile $tiles {
-    foreach {what groups} [list "port registers" $boundary "top partners" $partners "link registers" $tile_link_registers] {
+    foreach {what groups} [list "port registers" $boundary "top partners" $partners "link registers" $tile_link_registers \
+        "neighbour registers" $neighbours] {
         if {[llength [dict get $groups $tile]] == 0} { lappend empty "$tile $what" }
     }
 }
@@ -143,14 +157,15 @@ foreach sram $srams {
 }
 if {[llength $empty]} { clock_fail "empty groups: [join $empty {, }]" }
 
-# Clock arrival at every register, tile clock pin and SRAM clock pin, at both corners
+# Clock arrival at every register, tile tree root and SRAM clock pin, at both corners
 set arrival [dict create]
 foreach corner $corners {
     dict for {instance pin} $register_pins {
         dict set arrival $corner $instance [clock_arrival $pin $corner]
     }
     foreach tile $tiles {
-        dict set arrival $corner $tile/clk [clock_arrival [get_pins $tile/clk] $corner]
+        set roots [lmap pin [dict get $tile_roots $tile] { clock_arrival $pin $corner }]
+        dict set arrival $corner "$tile root" [lindex [spread $roots] 1]
     }
     foreach sram $srams {
         dict set arrival $corner $sram/clk [clock_arrival [get_pins $sram/clk] $corner]
@@ -162,7 +177,7 @@ proc arrivals {corner names} {
     return [lmap name $names { dict get $::arrival $corner $name }]
 }
 
-# Register trees of both levels: the top's from its clock port, each tile's from its clock pin
+# Register trees of both levels: the top's from its clock port, each tile's from the buffer at its clock pin
 set tree_rows {}
 set level_registers [dict create top {}]
 foreach tile $tiles { dict set level_registers $tile {} }
@@ -171,10 +186,10 @@ foreach tree [concat top $tiles] {
     set row [list $tree [llength [dict get $level_registers $tree]]]
     foreach corner $corners {
         lassign [spread [arrivals $corner [dict get $level_registers $tree]]] count mean least greatest
-        set pin [expr {$tree eq "top" ? 0.0 : [dict get $arrival $corner $tree/clk]}]
-        lappend row [ps $pin] [ps [expr {$mean - $pin}]] [ps [expr {$greatest - $pin}]] [ps [expr {$greatest - $least}]]
-        clock_progress [format "%s tree at %s: pin %.1f ps, insertion %.1f ps mean, %.1f ps latest, skew %.1f ps" \
-            $tree [dict get $corner_names $corner] $pin [expr {$mean - $pin}] [expr {$greatest - $pin}] [expr {$greatest - $least}]]
+        set root [expr {$tree eq "top" ? 0.0 : [dict get $arrival $corner "$tree root"]}]
+        lappend row [ps $root] [ps [expr {$mean - $root}]] [ps [expr {$greatest - $root}]] [ps [expr {$greatest - $least}]]
+        clock_progress [format "%s tree at %s: root %.1f ps, insertion %.1f ps mean, %.1f ps latest, skew %.1f ps" \
+            $tree [dict get $corner_names $corner] $root [expr {$mean - $root}] [expr {$greatest - $root}] [expr {$greatest - $least}]]
     }
     lappend tree_rows $row
 }
@@ -316,11 +331,12 @@ Source
 Clock trees
 -----------
 
-Each tree is timed from its own root: the top's from its clock port, a tile's from its clock pin in
-the flat design, where the top's tree drives it. Insertion is the mean arrival at the tree's registers
-less the arrival at its root, latest is the latest register against the root, and skew is the latest
-less the earliest register. All figures are in ps.
-[simple_table [concat [list {Tree Registers "SS pin" "SS insertion" "SS latest" "SS skew" "FF pin" "FF insertion" "FF latest" "FF skew"}] $tree_rows]]
+Each tree is timed from its own root: the top's from its clock port, and a tile's from the output of
+the top's buffer that drives its clock pin, because a pin of the hierarchy has no arrival of its own.
+A tile's insertion therefore includes the wire across its clock pin. Insertion is the mean arrival at
+the tree's registers less the arrival at its root, latest is the latest register against the root,
+and skew is the latest less the earliest register. All figures are in ps.
+[simple_table [concat [list {Tree Registers "SS root" "SS insertion" "SS latest" "SS skew" "FF root" "FF insertion" "FF latest" "FF skew"}] $tree_rows]]
 
 Port registers
 --------------
