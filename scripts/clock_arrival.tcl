@@ -377,10 +377,11 @@ What is left out
 ----------------
 
 The scan shift mode, whose 10 ns period leaves skew no weight, is not measured. The arrival is that of
-the rising edge alone, since no register is clocked on the falling edge. The SRAMs are timed by their
-typical view at both corners. The skew of a single register pair across a tile's ports is timed by
-``make flat-timing`` as setup and hold slack, and is not repeated here. The tile alone, driven by an
-ideal clock source, is not timed, so the insertion delays above are those in the top."
+the rising edge alone, since no register is clocked on the falling edge. The SRAM figures rest on the
+macro's typical-only view, which gives its clock pin load at both corners, and are estimates. The skew
+of a single register pair across a tile's ports is timed by ``make flat-timing`` as setup and hold
+slack, and is not repeated here. The tile alone, driven by an ideal clock source, is not timed, so the
+insertion delays above are those in the top."
 close $record
 clock_progress "wrote $record_file and $table_file"
 
