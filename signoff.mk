@@ -2,14 +2,17 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 
+# --record renews runs/signoff.csv, which the record check compares with
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-tile signoff-top project-checks handoff
 
 # Sign-off reads the final layouts and the tile's views; the top's levels check needs the tile's verdict first
 signoff-tile: $(cpr_tile_DIR)/final.gds views-tile
-	signoff run signoff/cpr_tile.toml
+	signoff run signoff/cpr_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(cpr_top_DIR)/final.gds
-	signoff run signoff/cpr_top.toml
+	signoff run signoff/cpr_top.toml $(SIGNOFF_FLAGS)
 
 # The project's checks of what sign-off does not measure, on the final layouts
 project-checks: TILE_ROUTED = $(cpr_tile_DIR)/final.odb
