@@ -139,34 +139,51 @@ proc feed_pin {inst pin net} {
     $iterm connect $net
 }
 
-# Move the reset flip-flop nearest to a chain's end to its last place, so that scan_out is known after reset
-proc end_on_reset_flop {members} {
-    lassign [[lindex $members end] getLocation] end_x end_y
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach inst $members {
-        if {[string match {*$_SDFF*} [$inst getName]]} {
+# End every chain on a valid flip-flop: it has a reset value and takes no data, so scan_out is known after
+# reset whatever the datapath holds. Each chain takes the free one nearest to its end, from any chain.
+proc end_on_valid_flops {ordered} {
+    set candidates {}
+    foreach members $ordered {
+        foreach inst $members {
+            if {[string match {*valid*$_SDFF*} [$inst getName]]} { lappend candidates $inst }
+        }
+    }
+    set result {}
+    foreach members $ordered {
+        lassign [[lindex $members end] getLocation] end_x end_y
+        set best -1
+        set best_distance 0
+        set index 0
+        foreach inst $candidates {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
             if {$best < 0 || $distance < $best_distance} {
                 set best $index
                 set best_distance $distance
             }
+            incr index
         }
-        incr index
+        if {$best < 0} { error "scan: no free valid flip-flop to end a chain of [llength $members]" }
+        lappend result [list [lindex $candidates $best]]
+        set candidates [lreplace $candidates $best $best]
     }
-    if {$best < 0} { error "scan: no flip-flop with a reset value in a chain of [llength $members]" }
-    set last [lindex $members $best]
-    return [concat [lreplace $members $best $best] [list $last]]
+    set chosen [concat {*}$result]
+    set chains {}
+    foreach members $ordered last $result {
+        set kept {}
+        foreach inst $members {
+            if {[lsearch -exact $chosen $inst] < 0} { lappend kept $inst }
+        }
+        lappend chains [concat $kept $last]
+    }
+    return $chains
 }
 
 # Stitch chains from scan_in[n] to scan_out[n]; QN feeds the next SI, so chains invert
 proc stitch_scan_chains {chains} {
-    set ordered [order_chains [scan_flops] $chains]
+    set ordered [end_on_valid_flops [order_chains [scan_flops] $chains]]
     set chain 0
     foreach members $ordered {
-        set members [end_on_reset_flop $members]
         set previous [port_net "scan_in\[$chain\]"]
         foreach inst $members {
             [$inst findITerm SI] connect $previous
