@@ -35,16 +35,59 @@ set tag [dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -corner $corner $views/cpr_tile_$tag.lib
 
 # Keep the exact shapes near the edge, where the top's wires reach the pins, and close the inside, which the
-# top leaves to the tile; grown shapes would merge over the pins. Allow the mirrored and turned copies of the
-# north row, which the abstract does not declare.
+# top leaves to the tile; grown shapes would merge over the pins
 if {$corner eq "slow"} {
     set lef $views/cpr_tile.lef
     write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_detail $lef
     set file [open $lef]
-    set text [read $file]
+    set lines [split [read $file] \n]
     close $file
+
+    # Collect the signal pin shapes, each with the line that ends its port
+    set pins {}
+    set pin ""
+    for {set number 0} {$number < [llength $lines]} {incr number} {
+        set line [lindex $lines $number]
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} { set signal 1 }
+        if {$pin eq ""} continue
+        if {[string match "*USE POWER*" $line] || [string match "*USE GROUND*" $line]} { set signal 0 }
+        if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} continue
+        if {$signal && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            lappend pins [list $pin $layer $x0 $y0 $x1 $y1]
+        }
+        if {$line eq "    END"} { set port_end($pin) $number }
+        if {$line eq "  END $pin"} { set pin "" }
+    }
+
+    # Give each pin the wire of its own that touches it, which the abstract lists as an obstruction: the
+    # top's wire ends on the pin, and its end-of-line keep-out would otherwise meet that obstruction
+    set moved {}
+    set taken {}
+    set inside 0
+    for {set number 0} {$number < [llength $lines]} {incr number} {
+        set line [lindex $lines $number]
+        if {$line eq "  OBS"} { set inside 1 }
+        if {!$inside} continue
+        if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} continue
+        if {![regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} continue
+        foreach shape $pins {
+            lassign $shape name pin_layer px0 py0 px1 py1
+            if {$pin_layer ne $layer || $x0 > $px1 || $x1 < $px0 || $y0 > $py1 || $y1 < $py0} continue
+            dict lappend moved $port_end($name) "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+            dict set taken $number 1
+            break
+        }
+    }
+    set text {}
+    for {set number 0} {$number < [llength $lines]} {incr number} {
+        if {[dict exists $moved $number]} { lappend text {*}[dict get $moved $number] }
+        if {![dict exists $taken $number]} { lappend text [lindex $lines $number] }
+    }
+    puts "stage: cpr_tile abstract: [dict size $moved] pins take the [dict size $taken] wires that touch them"
+
+    # Allow the mirrored and turned copies of the north row, which the abstract does not declare
     set file [open $lef w]
-    puts -nonewline $file [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+    puts -nonewline $file [regsub {(\n\s*CLASS BLOCK ;)} [join $text \n] "\\1\n  SYMMETRY X Y ;"]
     close $file
 }
 puts "stage: cpr_tile views for the $corner corner from $::env(VIEW_STAGE)"
