@@ -6,6 +6,7 @@ estimate_parasitics -placement
 # Buffer the ports and repair slew, load and fanout
 buffer_ports
 repair_design
+hold_port_buffers
 
 # Repair setup with ideal clocks
 repair_timing -setup

@@ -159,3 +159,16 @@ proc place_macro_on_tracks {name x y orientation} {
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# Keep each port net that runs to one cell alone, as buffer_ports left it, so that later repairs hang no logic
+# on a port
+proc hold_port_buffers {} {
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        $net setDoNotTouch 1
+        incr held
+    }
+    puts "stage: $::env(LEVEL) port nets held to their buffers: $held"
+}
