@@ -124,6 +124,21 @@ views-tile: $(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB)
 
 $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB),$(cpr_tile_DIR)/final.gds))
 
+# Pictures for runs/: each level's final layout, and the congestion of the top's global routes after its clock tree
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_picture.tcl
+PICTURE_WIDTH = 500
+
+runs/cpr_tile_%.png: PICTURE_LEFS = $(LEF_FILES)
+runs/cpr_top_%.png: PICTURE_LEFS = $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)
+runs/%_layout.png: $(BUILD)/%/final.def scripts/layout_picture.tcl
+	PICTURE_LEVEL=$* PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_CONGESTION=0 $(PICTURE_RUN) 2>&1 | grep "^picture:"
+runs/%_congestion.png: $(BUILD)/%/cts.def scripts/layout_picture.tcl
+	PICTURE_LEVEL=$* PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_CONGESTION=1 $(PICTURE_RUN) 2>&1 | grep "^picture:"
+
+pictures: runs/cpr_tile_layout.png runs/cpr_top_layout.png runs/cpr_top_congestion.png
+
 # Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply
 ci-flow: gplace-tile

@@ -1,4 +1,4 @@
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.power.toml"]
 design = "designs/cpr_top.json"
 
 [files]
@@ -68,3 +68,5 @@ reason = "during shift the synchronizer's flip-flops are chain elements and the 
 workload = "case=workload,sustained"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# each tile draws its own sign-off run's power at the typical corner, which the top's grid carries too
+macro_mw.cpr_tile = 19.0

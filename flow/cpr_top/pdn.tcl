@@ -6,13 +6,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M7, mesh on M8 and M9, pins on M9
+# Rails on M1 and M2, straps on M7, mesh on M8 and M9, pins on M9. Each rail has an M7 strap every 5.4 um and
+# a mesh line every 12.8 um: beside the SRAMs the rails of the write and read registers end at the halos, and
+# with 10.8 um to the next M7 strap and 25.6 um along it to the mesh their drop was 23 mV.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 25.6 -offset 6.4
-add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 25.6 -offset 6.4
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 6.4
+add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 6.4
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M7}
 add_pdn_connect -grid top_grid -layers {M7 M8}

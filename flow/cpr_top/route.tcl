@@ -5,7 +5,7 @@ free_scan_enable
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route globally and repair on the global routes
-global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
+global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -38,7 +38,7 @@ set clock_wire_layer M5
 # SRAM clocks: lead on the registers at the fast corner, buffer, and tree nets to try for each
 set sram_clock_lead 50
 set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_tap_tries 12
+set sram_tap_tries 30
 set hold_margin 5
 
 # Fill, in every flavour in use, since each needs its own
