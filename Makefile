@@ -34,9 +34,8 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 
-# Layout stages in order, each saving <stage>.odb and <stage>.def; final takes the stage named by FINAL_FROM
+# Layout stages in order, each saving <stage>.odb and <stage>.def; final takes the stage that LEVEL_FINAL_FROM names
 STAGES = floorplan gplace place cts route eco final
-FINAL_FROM ?= route
 
 # Merge of the final layout with the cell layouts; SRAMs of the kit have none
 GDS_MERGE = python3 scripts/merge_gds.py
@@ -48,6 +47,7 @@ GDS_ALLOW_EMPTY = $(SRAM)
 # layouts of hardened blocks
 define level_rules
 $(1)_DIR = $(BUILD)/$(1)
+$(1)_FINAL_FROM ?= route
 $(1)_FILES = $$(call design_files,$(3))
 $(1)_INCS = $$(call design_incs,$(3))
 
@@ -76,8 +76,8 @@ $$($(1)_DIR)/route.sum: $$($(1)_DIR)/cts.sum FORCE
 	$$(call digest,$$< flow/$(1)/route.tcl)
 $$($(1)_DIR)/eco.sum: $$($(1)_DIR)/route.sum FORCE
 	$$(call digest,$$< flow/$(1)/eco.tcl)
-$$($(1)_DIR)/final.sum: $$($(1)_DIR)/$(FINAL_FROM).sum FORCE
-	$$(call digest,$$< flow/$(1)/final.tcl,$(FINAL_FROM))
+$$($(1)_DIR)/final.sum: $$($(1)_DIR)/$$($(1)_FINAL_FROM).sum FORCE
+	$$(call digest,$$< flow/$(1)/final.tcl,$$($(1)_FINAL_FROM))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sum | $$($(1)_DIR)/synth.v
 $$($(1)_DIR)/gplace.odb: $$($(1)_DIR)/gplace.sum | $$($(1)_DIR)/floorplan.odb
@@ -85,11 +85,11 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sum | $$($(1)_DIR)/gplace.odb
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sum | $$($(1)_DIR)/place.odb
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sum | $$($(1)_DIR)/cts.odb
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sum | $$($(1)_DIR)/route.odb
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.sum | $$($(1)_DIR)/$(FINAL_FROM).odb
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.sum | $$($(1)_DIR)/$$($(1)_FINAL_FROM).odb
 
 $(foreach stage,$(STAGES),$$($(1)_DIR)/$(stage).odb):
 	@echo "layout: $(1) $$(basename $$(notdir $$@))"
-	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$$($(1)_DIR) FINAL_FROM=$(FINAL_FROM) \
+	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$$($(1)_DIR) FINAL_FROM=$$($(1)_FINAL_FROM) \
 	SDC_FILE=constraints/$(1).func.sdc MACRO_LEF_FILES="$(4)" MACRO_LIB_FILES="$(5)" \
 	$(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $$(basename $$@).log | grep --line-buffered "^stage:" || { tail -30 $$(basename $$@).log; exit 1; }
 
@@ -122,6 +122,8 @@ $(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB) &: $(cpr_tile_DIR)/$(TILE_VIEW_ST
 
 views-tile: $(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB)
 
+# The top meets timing in the ECO stage, on extracted wires
+cpr_top_FINAL_FROM ?= eco
 $(eval $(call level_rules,cpr_top,top,$(TOP_JSON),$(SRAM_LEF) $(TILE_VIEWS),$(SRAM_LIB) $(TILE_LIBS),cpr_tile,,$(SRAM_LIB),$(cpr_tile_DIR)/final.gds))
 
 # Pictures for runs/: each level's final layout, and the congestion of the top's global routes after its clock tree
