@@ -57,12 +57,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, sampled by cpr_reset_sync and distributed as a synchronous reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "during shift the synchronizer's flip-flops are chain elements and the reset acts only through D"
-
 # Activity for power: the steady part of the sustained workload
 [power]
 workload = "case=workload,sustained"

@@ -102,7 +102,8 @@ proc order_chains {flops chains} {
     return $ordered
 }
 
-# Remove a net that a tie cell alone still drives, with the tie cell
+# Remove a net that nothing reads, with the tie cells, buffers and inverters that drive only it, and then
+# their inputs in turn, so that an old tie-off leaves no driver behind under a port's name
 proc drop_idle_tie {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} return
     set drivers {}
@@ -111,10 +112,17 @@ proc drop_idle_tie {net} {
         lappend drivers [$iterm getInst]
     }
     foreach inst $drivers {
-        if {![string match TIE* [[$inst getMaster] getName]]} return
+        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} return
     }
-    foreach inst $drivers { odb::dbInst_destroy $inst }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
     odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { drop_idle_tie $input }
 }
 
 # Hang an output port on a net, in place of its tie-off
