@@ -45,10 +45,10 @@ gds = "build/cpr_tile/final.gds"
 lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", typical = "build/cpr_tile/views/cpr_tile_tt.lib", fast = "build/cpr_tile/views/cpr_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in layout; the RTL ties scan_out low"
+reason = "scan chains are stitched in layout and the RTL ties scan_out low; the tiles' scan inputs, which the top's chains drive, reach only scan inputs that scan_en = 0 deselects"
 
 # rst_n is asynchronous and reaches only the two-stage synchronizer
 [[crossing]]
