@@ -27,6 +27,41 @@ def is_via(cell):
     return cell.name.startswith("VIA_")
 
 
+def block_names(path):
+    block = db.Layout()
+    block.read(path)
+    return {cell.name for cell in block.top_cells()}
+
+
+def place_turned_blocks(layout, top, def_path, names):
+    """Put each block that the DEF turns by 180 degrees back on its place.
+
+    The DEF reader turns such a block about its placement point, so its outline lands below and left of the
+    place the DEF gives; the turned block must cover the outline from that point up and right.
+    """
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    turned = set()
+    for match in re.finditer(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) S ;", text):
+        if match.group(1) in names:
+            turned.add((round(int(match.group(2)) / units, 4), round(int(match.group(3)) / units, 4)))
+    moved = 0
+    for inst in list(top.each_inst()):
+        if inst.cell.name not in names:
+            continue
+        trans = inst.dcplx_trans
+        point = (round(trans.disp.x, 4), round(trans.disp.y, 4))
+        if trans.is_mirror() or round(trans.angle) % 360 != 180 or point not in turned:
+            continue
+        box = inst.cell.dbbox()
+        if abs(inst.dbbox().left - point[0]) < 1e-3:
+            continue
+        shift = db.DTrans(db.DVector(box.right + box.left, box.top + box.bottom))
+        inst.transform(shift)
+        moved += 1
+    print(f"gds: put {moved} turned blocks back on their places")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -54,6 +89,7 @@ def main():
     for path in args.blocks:
         layout.read(path, options)
         print(f"gds: merged block layout {path}")
+        place_turned_blocks(layout, top, args.def_file, block_names(path))
 
     # Fill the cells still empty from the cell libraries
     filled = 0
