@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty of 27 ps. Hold is
+at the fast corner with the hold uncertainty of 8 ps, in the worse of the
+two modes where sign-off ran. Overflow is the global router's, and DRC
+counts the router's violations and, where sign-off ran, its deck's. The
+area is the standard-cell utilization of the level's core.
+
+=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
+No. Level     Commit Stage reached                 WNS (ps)  TNS     Hold    Overflow DRC   Util.  Record
+=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
+1   both      9a6ca21 synthesis                    --        --      --      --       --    --     synthesis_lanes.rst
+2   cpr_tile  0421940 route                        +16.1     0       +9.8    0        0     64%    (flow bring-up)
+3   cpr_top   0707daf placement, ideal clocks      +25.7     0       --      --       --    --     (flow bring-up)
+4   cpr_tile  2726933 sign-off: FAIL (record only) +25.1     0       +2.4    0        0     63.8%  signoff_tile_1.rst
+5   cpr_tile  c317bb1 stage table: FAIL            --        --      --      --       --    --     stage_table.rst (history)
+6   cpr_top   a75a151 sign-off timing, layout      +35.9     0       +7.8    0        6,999 --     signoff_top_1.rst
+7   cpr_tile  685c313 sign-off: FAIL (electrical)  +26.0     0       +4.2    0        0     63.7%  signoff_tile_2.rst
+8   cpr_top   316c7c8 sign-off timing, layout      -19.6     -28.8   +5.6    0        0     51.8%  signoff_top_1.rst
+9   cpr_tile  7600737 sign-off: PASS               +21.5     0       +0.1    0        0     63.7%  signoff_tile_2.rst
+=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
