@@ -16,8 +16,17 @@ No. Level     Commit Stage reached                 WNS (ps)  TNS     Hold    Ove
 3   cpr_top   0707daf placement, ideal clocks      +25.7     0       --      --       --    --     (flow bring-up)
 4   cpr_tile  2726933 sign-off: FAIL (record only) +25.1     0       +2.4    0        0     63.8%  signoff_tile_1.rst
 5   cpr_tile  c317bb1 stage table: FAIL            --        --      --      --       --    --     stage_table.rst (history)
-6   cpr_top   a75a151 sign-off timing, layout      +35.9     0       +7.8    0        6,999 --     signoff_top_1.rst
+6   cpr_top   a75a151 sign-off timing, layout      --        --      --      0        7,038 --     signoff_top_1.rst
 7   cpr_tile  685c313 sign-off: FAIL (electrical)  +26.0     0       +4.2    0        0     63.7%  signoff_tile_2.rst
 8   cpr_top   316c7c8 sign-off timing, layout      -19.6     -28.8   +5.6    0        0     51.8%  signoff_top_1.rst
-9   cpr_tile  7600737 sign-off: PASS               +21.5     0       +0.1    0        0     63.7%  signoff_tile_2.rst
+9   cpr_tile  7600737 sign-off: PASS               +21.5     0       +0.1    0        0     63.5%  signoff_tile_2.rst
+10  cpr_top   5d26cfb sign-off, stopped in DRC     -3.7      -3.7    --      0        0     --     signoff_top_2.rst
+11  cpr_tile  6318fcb sign-off: PASS               +22.4     0       +2.6    0        0     63.6%  signoff_top_2.rst
+12  cpr_top   6318fcb sign-off, stopped at landing met       0       met     0        328   --     signoff_top_2.rst
 === ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
+
+Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
+and 5d26cfb then landed. In row 12 the DRC column counts the shorts that
+sign-off's LVS traced, since the run was stopped before DRC reported. The
+tile's stage table passed on the layout of row 9 (spread 144.1 ps) and
+missed on that of row 11 (187.0 ps).

@@ -42,3 +42,28 @@ layout the project's checks gave: scan shift of all eight chains, the
 four-state reset test of the top, flat timing in both modes at both
 corners and the clock arrival report all pass; the channel check fails
 (10.26 um between tiles 1 and 2 and between tiles 6 and 5).
+
+Run at commit 6318fcb
+---------------------
+
+The final stage now takes the ECO stage's database, and the tile was
+rebuilt with its chains ending on valid flip-flops. The tile's own run at
+the same commit gave SIGNOFF PASS. The top's run was stopped at landing,
+before DRC, IR and the recorded figures reported. What it reported::
+
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   15 of 19 items passed
+            fail slew/func/SS: 1 pins over; worst g_collector[2].word[58]$_DFF_P_/D 0.354 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 328 shorts: _07890_ to _07893_ to _07894_ to _07895_, net30702 to net33013 ...
+
+The ECO stage fixed the setup miss of the configuration read path and
+every slew pin but one, but its incremental routing left 328 shorts, which
+the extraction of the project's own checks also refused (RCX-0577, 1,355
+faults). The route-stage layout of commit 5d26cfb traced clean. Taking the
+final layout from the route stage again, or rerouting the nets that the
+ECO touched with their old wires destroyed, is the next step.
