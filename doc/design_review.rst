@@ -78,7 +78,8 @@ Plan review
        center channel has 962 M4 and M6 tracks.
      - high
      - Center channel about 50 um, top about 490 by 255 um.
-     - global route of the top with its congestion map (not run yet)
+     - global route of the top: no overflow at commit 6318fcb, with its
+       congestion map in ``runs/cpr_top_congestion.png``
    * - R9
      - A sine or cosine register shared by two lanes drives 32 loads
        against the fanout limit of 24.
