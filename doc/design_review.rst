@@ -79,7 +79,7 @@ Plan review
      - high
      - Center channel about 50 um, top about 490 by 255 um.
      - global route of the top: no overflow at commit 6318fcb, with its
-       congestion map in ``runs/cpr_top_congestion.png``
+       congestion map (of commit 5d26cfb) in ``runs/cpr_top_congestion.png``
    * - R9
      - A sine or cosine register shared by two lanes drives 32 loads
        against the fanout limit of 24.
