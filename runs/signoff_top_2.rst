@@ -49,7 +49,7 @@ Run at commit 6318fcb
 The final stage now takes the ECO stage's database, and the tile was
 rebuilt with its chains ending on valid flip-flops. The tile's own run at
 the same commit gave SIGNOFF PASS. The top's run was stopped at landing,
-before DRC, IR and the recorded figures reported. What it reported::
+before DRC and the recorded figures reported. What it reported::
 
     PASS  structure    6 of 6 items passed
     PASS  crossings    3 of 3 items passed
@@ -60,6 +60,13 @@ before DRC, IR and the recorded figures reported. What it reported::
             fail slew/func/SS: 1 pins over; worst g_collector[2].word[58]$_DFF_P_/D 0.354 ns (at most 0.32)
     FAIL  lvs          6 of 7 items passed
             fail shorts: 328 shorts: _07890_ to _07893_ to _07894_ to _07895_, net30702 to net33013 ...
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+
+The static drop fell from 2.05% to 1.93% on VDD (13.5 mV) and 1.67% on
+VSS against the top's share of 2.0%, with the M7 straps at 5.4 um and the
+grid fed at the bump points.
 
 The ECO stage fixed the setup miss of the configuration read path and
 every slew pin but one, but its incremental routing left 328 shorts, which
