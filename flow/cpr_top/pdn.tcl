@@ -24,10 +24,12 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name tile_grid -cells cpr_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAMs: M5 straps across their M4 rails and M6 straps across those, since M5 and M7 both run north
+# SRAMs: M5 straps across their M4 rails and M6 straps across those, since M5 and M7 both run north. The M6
+# straps stand 10.8 um apart for each rail, which leaves M6 over the SRAMs to the wires that cross them: at
+# 5.4 um, under the M7 straps at 5.4 um, routing there did not close.
 define_pdn_grid -macro -name sram_grid -cells fakeram7_64x256 -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
