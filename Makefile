@@ -16,7 +16,7 @@ export PLATFORM_DIR LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES LEF_FILES DONT_US
 
 # CI: the README's test command
 .PHONY: ci equiv-ci all synth-tile synth-top floorplan-tile gplace-tile place-tile cts-tile route-tile eco-tile final-tile \
-        floorplan-top gplace-top place-top cts-top route-top eco-top final-top pictures ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
+        floorplan-top gplace-top place-top cts-top route-top eco-top final-top pictures power-sources ci-flow early-tile early-top checks-tile checks-top views-tile clean-tile clean-top FORCE
 FORCE:
 
 all: place-tile
@@ -140,6 +140,12 @@ runs/%_congestion.png: $(BUILD)/%/cts.def scripts/layout_picture.tcl
 	PICTURE_CONGESTION=1 $(PICTURE_RUN) 2>&1 | grep "^picture:"
 
 pictures: runs/cpr_tile_layout.png runs/cpr_top_layout.png runs/cpr_top_congestion.png
+
+# Feed points of the top's supply under its bumps, for sign-off's static drop
+BUMP_PITCH = 38.4
+
+power-sources: $(cpr_top_DIR)/final.odb
+	python3 scripts/power_sources.py $(cpr_top_DIR)/final.def --pitch $(BUMP_PITCH) -o signoff/cpr_top.power.toml
 
 # Tile through global placement, which stops on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply

@@ -1,483 +1,823 @@
-# Feed points of the supply mesh under the bumps, 51.2 um apart on each rail, written by
+# Feed points of the supply mesh under the bumps, 38.4 um apart on each rail, written by
 # scripts/power_sources.py from the supply grid of cpr_top's final layout; do not edit
 
 [power]
 sources.VDD = [
-  ["M9", 9.654, 5.061],
-  ["M9", 9.654, 9.061],
-  ["M9", 9.654, 13.061],
-  ["M9", 9.654, 17.061],
-  ["M9", 9.654, 21.061],
-  ["M9", 9.654, 56.261],
-  ["M9", 9.654, 60.261],
-  ["M9", 9.654, 64.261],
-  ["M9", 9.654, 68.261],
-  ["M9", 9.654, 72.261],
-  ["M9", 9.654, 107.461],
-  ["M9", 9.654, 111.461],
-  ["M9", 9.654, 115.461],
-  ["M9", 9.654, 119.461],
-  ["M9", 9.654, 123.461],
-  ["M9", 9.654, 158.661],
-  ["M9", 9.654, 162.661],
-  ["M9", 9.654, 166.661],
-  ["M9", 9.654, 170.661],
-  ["M9", 9.654, 174.661],
-  ["M9", 9.654, 209.861],
-  ["M9", 9.654, 213.861],
-  ["M9", 9.654, 217.861],
-  ["M9", 9.654, 221.861],
-  ["M9", 9.654, 225.861],
-  ["M9", 60.854, 5.061],
-  ["M9", 60.854, 9.061],
-  ["M9", 60.854, 13.061],
-  ["M9", 60.854, 17.061],
-  ["M9", 60.854, 21.061],
-  ["M9", 60.854, 56.261],
-  ["M9", 60.854, 60.261],
-  ["M9", 60.854, 64.261],
-  ["M9", 60.854, 68.261],
-  ["M9", 60.854, 72.261],
-  ["M9", 60.854, 107.461],
-  ["M9", 60.854, 111.461],
-  ["M9", 60.854, 115.461],
-  ["M9", 60.854, 119.461],
-  ["M9", 60.854, 123.461],
-  ["M9", 60.854, 158.661],
-  ["M9", 60.854, 162.661],
-  ["M9", 60.854, 166.661],
-  ["M9", 60.854, 170.661],
-  ["M9", 60.854, 174.661],
-  ["M9", 60.854, 209.861],
-  ["M9", 60.854, 213.861],
-  ["M9", 60.854, 217.861],
-  ["M9", 60.854, 221.861],
-  ["M9", 60.854, 225.861],
-  ["M9", 112.054, 5.061],
-  ["M9", 112.054, 9.061],
-  ["M9", 112.054, 13.061],
-  ["M9", 112.054, 17.061],
-  ["M9", 112.054, 21.061],
-  ["M9", 112.054, 56.261],
-  ["M9", 112.054, 60.261],
-  ["M9", 112.054, 64.261],
-  ["M9", 112.054, 68.261],
-  ["M9", 112.054, 72.261],
-  ["M9", 112.054, 107.461],
-  ["M9", 112.054, 111.461],
-  ["M9", 112.054, 115.461],
-  ["M9", 112.054, 119.461],
-  ["M9", 112.054, 123.461],
-  ["M9", 112.054, 158.661],
-  ["M9", 112.054, 162.661],
-  ["M9", 112.054, 166.661],
-  ["M9", 112.054, 170.661],
-  ["M9", 112.054, 174.661],
-  ["M9", 112.054, 209.861],
-  ["M9", 112.054, 213.861],
-  ["M9", 112.054, 217.861],
-  ["M9", 112.054, 221.861],
-  ["M9", 112.054, 225.861],
-  ["M9", 163.254, 5.061],
-  ["M9", 163.254, 9.061],
-  ["M9", 163.254, 13.061],
-  ["M9", 163.254, 17.061],
-  ["M9", 163.254, 21.061],
-  ["M9", 163.254, 56.261],
-  ["M9", 163.254, 60.261],
-  ["M9", 163.254, 64.261],
-  ["M9", 163.254, 68.261],
-  ["M9", 163.254, 72.261],
-  ["M9", 163.254, 107.461],
-  ["M9", 163.254, 111.461],
-  ["M9", 163.254, 115.461],
-  ["M9", 163.254, 119.461],
-  ["M9", 163.254, 123.461],
-  ["M9", 163.254, 158.661],
-  ["M9", 163.254, 162.661],
-  ["M9", 163.254, 166.661],
-  ["M9", 163.254, 170.661],
-  ["M9", 163.254, 174.661],
-  ["M9", 163.254, 209.861],
-  ["M9", 163.254, 213.861],
-  ["M9", 163.254, 217.861],
-  ["M9", 163.254, 221.861],
-  ["M9", 163.254, 225.861],
-  ["M9", 214.454, 5.061],
-  ["M9", 214.454, 9.061],
-  ["M9", 214.454, 13.061],
-  ["M9", 214.454, 17.061],
-  ["M9", 214.454, 21.061],
-  ["M9", 214.454, 56.261],
-  ["M9", 214.454, 60.261],
-  ["M9", 214.454, 64.261],
-  ["M9", 214.454, 68.261],
-  ["M9", 214.454, 72.261],
-  ["M9", 214.454, 107.461],
-  ["M9", 214.454, 111.461],
-  ["M9", 214.454, 115.461],
-  ["M9", 214.454, 119.461],
-  ["M9", 214.454, 123.461],
-  ["M9", 214.454, 158.661],
-  ["M9", 214.454, 162.661],
-  ["M9", 214.454, 166.661],
-  ["M9", 214.454, 170.661],
-  ["M9", 214.454, 174.661],
-  ["M9", 214.454, 209.861],
-  ["M9", 214.454, 213.861],
-  ["M9", 214.454, 217.861],
-  ["M9", 214.454, 221.861],
-  ["M9", 214.454, 225.861],
-  ["M9", 265.654, 5.061],
-  ["M9", 265.654, 9.061],
-  ["M9", 265.654, 13.061],
-  ["M9", 265.654, 17.061],
-  ["M9", 265.654, 21.061],
-  ["M9", 265.654, 56.261],
-  ["M9", 265.654, 60.261],
-  ["M9", 265.654, 64.261],
-  ["M9", 265.654, 68.261],
-  ["M9", 265.654, 72.261],
-  ["M9", 265.654, 107.461],
-  ["M9", 265.654, 111.461],
-  ["M9", 265.654, 115.461],
-  ["M9", 265.654, 119.461],
-  ["M9", 265.654, 123.461],
-  ["M9", 265.654, 158.661],
-  ["M9", 265.654, 162.661],
-  ["M9", 265.654, 166.661],
-  ["M9", 265.654, 170.661],
-  ["M9", 265.654, 174.661],
-  ["M9", 265.654, 209.861],
-  ["M9", 265.654, 213.861],
-  ["M9", 265.654, 217.861],
-  ["M9", 265.654, 221.861],
-  ["M9", 265.654, 225.861],
-  ["M9", 316.854, 5.061],
-  ["M9", 316.854, 9.061],
-  ["M9", 316.854, 13.061],
-  ["M9", 316.854, 17.061],
-  ["M9", 316.854, 21.061],
-  ["M9", 316.854, 56.261],
-  ["M9", 316.854, 60.261],
-  ["M9", 316.854, 64.261],
-  ["M9", 316.854, 68.261],
-  ["M9", 316.854, 72.261],
-  ["M9", 316.854, 107.461],
-  ["M9", 316.854, 111.461],
-  ["M9", 316.854, 115.461],
-  ["M9", 316.854, 119.461],
-  ["M9", 316.854, 123.461],
-  ["M9", 316.854, 158.661],
-  ["M9", 316.854, 162.661],
-  ["M9", 316.854, 166.661],
-  ["M9", 316.854, 170.661],
-  ["M9", 316.854, 174.661],
-  ["M9", 316.854, 209.861],
-  ["M9", 316.854, 213.861],
-  ["M9", 316.854, 217.861],
-  ["M9", 316.854, 221.861],
-  ["M9", 316.854, 225.861],
-  ["M9", 368.054, 5.061],
-  ["M9", 368.054, 9.061],
-  ["M9", 368.054, 13.061],
-  ["M9", 368.054, 17.061],
-  ["M9", 368.054, 21.061],
-  ["M9", 368.054, 56.261],
-  ["M9", 368.054, 60.261],
-  ["M9", 368.054, 64.261],
-  ["M9", 368.054, 68.261],
-  ["M9", 368.054, 72.261],
-  ["M9", 368.054, 107.461],
-  ["M9", 368.054, 111.461],
-  ["M9", 368.054, 115.461],
-  ["M9", 368.054, 119.461],
-  ["M9", 368.054, 123.461],
-  ["M9", 368.054, 158.661],
-  ["M9", 368.054, 162.661],
-  ["M9", 368.054, 166.661],
-  ["M9", 368.054, 170.661],
-  ["M9", 368.054, 174.661],
-  ["M9", 368.054, 209.861],
-  ["M9", 368.054, 213.861],
-  ["M9", 368.054, 217.861],
-  ["M9", 368.054, 221.861],
-  ["M9", 368.054, 225.861],
-  ["M9", 419.254, 5.061],
-  ["M9", 419.254, 9.061],
-  ["M9", 419.254, 13.061],
-  ["M9", 419.254, 17.061],
-  ["M9", 419.254, 21.061],
-  ["M9", 419.254, 56.261],
-  ["M9", 419.254, 60.261],
-  ["M9", 419.254, 64.261],
-  ["M9", 419.254, 68.261],
-  ["M9", 419.254, 72.261],
-  ["M9", 419.254, 107.461],
-  ["M9", 419.254, 111.461],
-  ["M9", 419.254, 115.461],
-  ["M9", 419.254, 119.461],
-  ["M9", 419.254, 123.461],
-  ["M9", 419.254, 158.661],
-  ["M9", 419.254, 162.661],
-  ["M9", 419.254, 166.661],
-  ["M9", 419.254, 170.661],
-  ["M9", 419.254, 174.661],
-  ["M9", 419.254, 209.861],
-  ["M9", 419.254, 213.861],
-  ["M9", 419.254, 217.861],
-  ["M9", 419.254, 221.861],
-  ["M9", 419.254, 225.861],
-  ["M9", 470.454, 5.061],
-  ["M9", 470.454, 9.061],
-  ["M9", 470.454, 13.061],
-  ["M9", 470.454, 17.061],
-  ["M9", 470.454, 21.061],
-  ["M9", 470.454, 56.261],
-  ["M9", 470.454, 60.261],
-  ["M9", 470.454, 64.261],
-  ["M9", 470.454, 68.261],
-  ["M9", 470.454, 72.261],
-  ["M9", 470.454, 107.461],
-  ["M9", 470.454, 111.461],
-  ["M9", 470.454, 115.461],
-  ["M9", 470.454, 119.461],
-  ["M9", 470.454, 123.461],
-  ["M9", 470.454, 158.661],
-  ["M9", 470.454, 162.661],
-  ["M9", 470.454, 166.661],
-  ["M9", 470.454, 170.661],
-  ["M9", 470.454, 174.661],
-  ["M9", 470.454, 209.861],
-  ["M9", 470.454, 213.861],
-  ["M9", 470.454, 217.861],
-  ["M9", 470.454, 221.861],
-  ["M9", 470.454, 225.861],
+  ["M9", 9.654, 6.940],
+  ["M9", 9.654, 10.940],
+  ["M9", 9.654, 14.940],
+  ["M9", 9.654, 18.940],
+  ["M9", 9.654, 22.940],
+  ["M9", 9.654, 45.340],
+  ["M9", 9.654, 49.340],
+  ["M9", 9.654, 53.340],
+  ["M9", 9.654, 57.340],
+  ["M9", 9.654, 61.340],
+  ["M9", 9.654, 83.740],
+  ["M9", 9.654, 87.740],
+  ["M9", 9.654, 91.740],
+  ["M9", 9.654, 95.740],
+  ["M9", 9.654, 99.740],
+  ["M9", 9.654, 122.140],
+  ["M9", 9.654, 126.140],
+  ["M9", 9.654, 130.140],
+  ["M9", 9.654, 134.140],
+  ["M9", 9.654, 138.140],
+  ["M9", 9.654, 160.540],
+  ["M9", 9.654, 164.540],
+  ["M9", 9.654, 168.540],
+  ["M9", 9.654, 172.540],
+  ["M9", 9.654, 176.540],
+  ["M9", 9.654, 198.940],
+  ["M9", 9.654, 202.940],
+  ["M9", 9.654, 206.940],
+  ["M9", 9.654, 210.940],
+  ["M9", 9.654, 214.940],
+  ["M9", 9.654, 237.340],
+  ["M9", 9.654, 241.340],
+  ["M9", 9.654, 245.340],
+  ["M9", 9.654, 249.340],
+  ["M9", 9.654, 253.340],
+  ["M9", 48.054, 6.940],
+  ["M9", 48.054, 10.940],
+  ["M9", 48.054, 14.940],
+  ["M9", 48.054, 18.940],
+  ["M9", 48.054, 22.940],
+  ["M9", 48.054, 45.340],
+  ["M9", 48.054, 49.340],
+  ["M9", 48.054, 53.340],
+  ["M9", 48.054, 57.340],
+  ["M9", 48.054, 61.340],
+  ["M9", 48.054, 83.740],
+  ["M9", 48.054, 87.740],
+  ["M9", 48.054, 91.740],
+  ["M9", 48.054, 95.740],
+  ["M9", 48.054, 99.740],
+  ["M9", 48.054, 122.140],
+  ["M9", 48.054, 126.140],
+  ["M9", 48.054, 130.140],
+  ["M9", 48.054, 134.140],
+  ["M9", 48.054, 138.140],
+  ["M9", 48.054, 160.540],
+  ["M9", 48.054, 164.540],
+  ["M9", 48.054, 168.540],
+  ["M9", 48.054, 172.540],
+  ["M9", 48.054, 176.540],
+  ["M9", 48.054, 198.940],
+  ["M9", 48.054, 202.940],
+  ["M9", 48.054, 206.940],
+  ["M9", 48.054, 210.940],
+  ["M9", 48.054, 214.940],
+  ["M9", 48.054, 237.340],
+  ["M9", 48.054, 241.340],
+  ["M9", 48.054, 245.340],
+  ["M9", 48.054, 249.340],
+  ["M9", 48.054, 253.340],
+  ["M9", 86.454, 6.940],
+  ["M9", 86.454, 10.940],
+  ["M9", 86.454, 14.940],
+  ["M9", 86.454, 18.940],
+  ["M9", 86.454, 22.940],
+  ["M9", 86.454, 45.340],
+  ["M9", 86.454, 49.340],
+  ["M9", 86.454, 53.340],
+  ["M9", 86.454, 57.340],
+  ["M9", 86.454, 61.340],
+  ["M9", 86.454, 83.740],
+  ["M9", 86.454, 87.740],
+  ["M9", 86.454, 91.740],
+  ["M9", 86.454, 95.740],
+  ["M9", 86.454, 99.740],
+  ["M9", 86.454, 122.140],
+  ["M9", 86.454, 126.140],
+  ["M9", 86.454, 130.140],
+  ["M9", 86.454, 134.140],
+  ["M9", 86.454, 138.140],
+  ["M9", 86.454, 160.540],
+  ["M9", 86.454, 164.540],
+  ["M9", 86.454, 168.540],
+  ["M9", 86.454, 172.540],
+  ["M9", 86.454, 176.540],
+  ["M9", 86.454, 198.940],
+  ["M9", 86.454, 202.940],
+  ["M9", 86.454, 206.940],
+  ["M9", 86.454, 210.940],
+  ["M9", 86.454, 214.940],
+  ["M9", 86.454, 237.340],
+  ["M9", 86.454, 241.340],
+  ["M9", 86.454, 245.340],
+  ["M9", 86.454, 249.340],
+  ["M9", 86.454, 253.340],
+  ["M9", 124.854, 6.940],
+  ["M9", 124.854, 10.940],
+  ["M9", 124.854, 14.940],
+  ["M9", 124.854, 18.940],
+  ["M9", 124.854, 22.940],
+  ["M9", 124.854, 45.340],
+  ["M9", 124.854, 49.340],
+  ["M9", 124.854, 53.340],
+  ["M9", 124.854, 57.340],
+  ["M9", 124.854, 61.340],
+  ["M9", 124.854, 83.740],
+  ["M9", 124.854, 87.740],
+  ["M9", 124.854, 91.740],
+  ["M9", 124.854, 95.740],
+  ["M9", 124.854, 99.740],
+  ["M9", 124.854, 122.140],
+  ["M9", 124.854, 126.140],
+  ["M9", 124.854, 130.140],
+  ["M9", 124.854, 134.140],
+  ["M9", 124.854, 138.140],
+  ["M9", 124.854, 160.540],
+  ["M9", 124.854, 164.540],
+  ["M9", 124.854, 168.540],
+  ["M9", 124.854, 172.540],
+  ["M9", 124.854, 176.540],
+  ["M9", 124.854, 198.940],
+  ["M9", 124.854, 202.940],
+  ["M9", 124.854, 206.940],
+  ["M9", 124.854, 210.940],
+  ["M9", 124.854, 214.940],
+  ["M9", 124.854, 237.340],
+  ["M9", 124.854, 241.340],
+  ["M9", 124.854, 245.340],
+  ["M9", 124.854, 249.340],
+  ["M9", 124.854, 253.340],
+  ["M9", 163.254, 6.940],
+  ["M9", 163.254, 10.940],
+  ["M9", 163.254, 14.940],
+  ["M9", 163.254, 18.940],
+  ["M9", 163.254, 22.940],
+  ["M9", 163.254, 45.340],
+  ["M9", 163.254, 49.340],
+  ["M9", 163.254, 53.340],
+  ["M9", 163.254, 57.340],
+  ["M9", 163.254, 61.340],
+  ["M9", 163.254, 83.740],
+  ["M9", 163.254, 87.740],
+  ["M9", 163.254, 91.740],
+  ["M9", 163.254, 95.740],
+  ["M9", 163.254, 99.740],
+  ["M9", 163.254, 122.140],
+  ["M9", 163.254, 126.140],
+  ["M9", 163.254, 130.140],
+  ["M9", 163.254, 134.140],
+  ["M9", 163.254, 138.140],
+  ["M9", 163.254, 160.540],
+  ["M9", 163.254, 164.540],
+  ["M9", 163.254, 168.540],
+  ["M9", 163.254, 172.540],
+  ["M9", 163.254, 176.540],
+  ["M9", 163.254, 198.940],
+  ["M9", 163.254, 202.940],
+  ["M9", 163.254, 206.940],
+  ["M9", 163.254, 210.940],
+  ["M9", 163.254, 214.940],
+  ["M9", 163.254, 237.340],
+  ["M9", 163.254, 241.340],
+  ["M9", 163.254, 245.340],
+  ["M9", 163.254, 249.340],
+  ["M9", 163.254, 253.340],
+  ["M9", 201.654, 6.940],
+  ["M9", 201.654, 10.940],
+  ["M9", 201.654, 14.940],
+  ["M9", 201.654, 18.940],
+  ["M9", 201.654, 22.940],
+  ["M9", 201.654, 45.340],
+  ["M9", 201.654, 49.340],
+  ["M9", 201.654, 53.340],
+  ["M9", 201.654, 57.340],
+  ["M9", 201.654, 61.340],
+  ["M9", 201.654, 83.740],
+  ["M9", 201.654, 87.740],
+  ["M9", 201.654, 91.740],
+  ["M9", 201.654, 95.740],
+  ["M9", 201.654, 99.740],
+  ["M9", 201.654, 122.140],
+  ["M9", 201.654, 126.140],
+  ["M9", 201.654, 130.140],
+  ["M9", 201.654, 134.140],
+  ["M9", 201.654, 138.140],
+  ["M9", 201.654, 160.540],
+  ["M9", 201.654, 164.540],
+  ["M9", 201.654, 168.540],
+  ["M9", 201.654, 172.540],
+  ["M9", 201.654, 176.540],
+  ["M9", 201.654, 198.940],
+  ["M9", 201.654, 202.940],
+  ["M9", 201.654, 206.940],
+  ["M9", 201.654, 210.940],
+  ["M9", 201.654, 214.940],
+  ["M9", 201.654, 237.340],
+  ["M9", 201.654, 241.340],
+  ["M9", 201.654, 245.340],
+  ["M9", 201.654, 249.340],
+  ["M9", 201.654, 253.340],
+  ["M9", 240.054, 6.940],
+  ["M9", 240.054, 10.940],
+  ["M9", 240.054, 14.940],
+  ["M9", 240.054, 18.940],
+  ["M9", 240.054, 22.940],
+  ["M9", 240.054, 45.340],
+  ["M9", 240.054, 49.340],
+  ["M9", 240.054, 53.340],
+  ["M9", 240.054, 57.340],
+  ["M9", 240.054, 61.340],
+  ["M9", 240.054, 83.740],
+  ["M9", 240.054, 87.740],
+  ["M9", 240.054, 91.740],
+  ["M9", 240.054, 95.740],
+  ["M9", 240.054, 99.740],
+  ["M9", 240.054, 122.140],
+  ["M9", 240.054, 126.140],
+  ["M9", 240.054, 130.140],
+  ["M9", 240.054, 134.140],
+  ["M9", 240.054, 138.140],
+  ["M9", 240.054, 160.540],
+  ["M9", 240.054, 164.540],
+  ["M9", 240.054, 168.540],
+  ["M9", 240.054, 172.540],
+  ["M9", 240.054, 176.540],
+  ["M9", 240.054, 198.940],
+  ["M9", 240.054, 202.940],
+  ["M9", 240.054, 206.940],
+  ["M9", 240.054, 210.940],
+  ["M9", 240.054, 214.940],
+  ["M9", 240.054, 237.340],
+  ["M9", 240.054, 241.340],
+  ["M9", 240.054, 245.340],
+  ["M9", 240.054, 249.340],
+  ["M9", 240.054, 253.340],
+  ["M9", 278.454, 6.940],
+  ["M9", 278.454, 10.940],
+  ["M9", 278.454, 14.940],
+  ["M9", 278.454, 18.940],
+  ["M9", 278.454, 22.940],
+  ["M9", 278.454, 45.340],
+  ["M9", 278.454, 49.340],
+  ["M9", 278.454, 53.340],
+  ["M9", 278.454, 57.340],
+  ["M9", 278.454, 61.340],
+  ["M9", 278.454, 83.740],
+  ["M9", 278.454, 87.740],
+  ["M9", 278.454, 91.740],
+  ["M9", 278.454, 95.740],
+  ["M9", 278.454, 99.740],
+  ["M9", 278.454, 122.140],
+  ["M9", 278.454, 126.140],
+  ["M9", 278.454, 130.140],
+  ["M9", 278.454, 134.140],
+  ["M9", 278.454, 138.140],
+  ["M9", 278.454, 160.540],
+  ["M9", 278.454, 164.540],
+  ["M9", 278.454, 168.540],
+  ["M9", 278.454, 172.540],
+  ["M9", 278.454, 176.540],
+  ["M9", 278.454, 198.940],
+  ["M9", 278.454, 202.940],
+  ["M9", 278.454, 206.940],
+  ["M9", 278.454, 210.940],
+  ["M9", 278.454, 214.940],
+  ["M9", 278.454, 237.340],
+  ["M9", 278.454, 241.340],
+  ["M9", 278.454, 245.340],
+  ["M9", 278.454, 249.340],
+  ["M9", 278.454, 253.340],
+  ["M9", 316.854, 6.940],
+  ["M9", 316.854, 10.940],
+  ["M9", 316.854, 14.940],
+  ["M9", 316.854, 18.940],
+  ["M9", 316.854, 22.940],
+  ["M9", 316.854, 45.340],
+  ["M9", 316.854, 49.340],
+  ["M9", 316.854, 53.340],
+  ["M9", 316.854, 57.340],
+  ["M9", 316.854, 61.340],
+  ["M9", 316.854, 83.740],
+  ["M9", 316.854, 87.740],
+  ["M9", 316.854, 91.740],
+  ["M9", 316.854, 95.740],
+  ["M9", 316.854, 99.740],
+  ["M9", 316.854, 122.140],
+  ["M9", 316.854, 126.140],
+  ["M9", 316.854, 130.140],
+  ["M9", 316.854, 134.140],
+  ["M9", 316.854, 138.140],
+  ["M9", 316.854, 160.540],
+  ["M9", 316.854, 164.540],
+  ["M9", 316.854, 168.540],
+  ["M9", 316.854, 172.540],
+  ["M9", 316.854, 176.540],
+  ["M9", 316.854, 198.940],
+  ["M9", 316.854, 202.940],
+  ["M9", 316.854, 206.940],
+  ["M9", 316.854, 210.940],
+  ["M9", 316.854, 214.940],
+  ["M9", 316.854, 237.340],
+  ["M9", 316.854, 241.340],
+  ["M9", 316.854, 245.340],
+  ["M9", 316.854, 249.340],
+  ["M9", 316.854, 253.340],
+  ["M9", 355.254, 6.940],
+  ["M9", 355.254, 10.940],
+  ["M9", 355.254, 14.940],
+  ["M9", 355.254, 18.940],
+  ["M9", 355.254, 22.940],
+  ["M9", 355.254, 45.340],
+  ["M9", 355.254, 49.340],
+  ["M9", 355.254, 53.340],
+  ["M9", 355.254, 57.340],
+  ["M9", 355.254, 61.340],
+  ["M9", 355.254, 83.740],
+  ["M9", 355.254, 87.740],
+  ["M9", 355.254, 91.740],
+  ["M9", 355.254, 95.740],
+  ["M9", 355.254, 99.740],
+  ["M9", 355.254, 122.140],
+  ["M9", 355.254, 126.140],
+  ["M9", 355.254, 130.140],
+  ["M9", 355.254, 134.140],
+  ["M9", 355.254, 138.140],
+  ["M9", 355.254, 160.540],
+  ["M9", 355.254, 164.540],
+  ["M9", 355.254, 168.540],
+  ["M9", 355.254, 172.540],
+  ["M9", 355.254, 176.540],
+  ["M9", 355.254, 198.940],
+  ["M9", 355.254, 202.940],
+  ["M9", 355.254, 206.940],
+  ["M9", 355.254, 210.940],
+  ["M9", 355.254, 214.940],
+  ["M9", 355.254, 237.340],
+  ["M9", 355.254, 241.340],
+  ["M9", 355.254, 245.340],
+  ["M9", 355.254, 249.340],
+  ["M9", 355.254, 253.340],
+  ["M9", 393.654, 6.940],
+  ["M9", 393.654, 10.940],
+  ["M9", 393.654, 14.940],
+  ["M9", 393.654, 18.940],
+  ["M9", 393.654, 22.940],
+  ["M9", 393.654, 45.340],
+  ["M9", 393.654, 49.340],
+  ["M9", 393.654, 53.340],
+  ["M9", 393.654, 57.340],
+  ["M9", 393.654, 61.340],
+  ["M9", 393.654, 83.740],
+  ["M9", 393.654, 87.740],
+  ["M9", 393.654, 91.740],
+  ["M9", 393.654, 95.740],
+  ["M9", 393.654, 99.740],
+  ["M9", 393.654, 122.140],
+  ["M9", 393.654, 126.140],
+  ["M9", 393.654, 130.140],
+  ["M9", 393.654, 134.140],
+  ["M9", 393.654, 138.140],
+  ["M9", 393.654, 160.540],
+  ["M9", 393.654, 164.540],
+  ["M9", 393.654, 168.540],
+  ["M9", 393.654, 172.540],
+  ["M9", 393.654, 176.540],
+  ["M9", 393.654, 198.940],
+  ["M9", 393.654, 202.940],
+  ["M9", 393.654, 206.940],
+  ["M9", 393.654, 210.940],
+  ["M9", 393.654, 214.940],
+  ["M9", 393.654, 237.340],
+  ["M9", 393.654, 241.340],
+  ["M9", 393.654, 245.340],
+  ["M9", 393.654, 249.340],
+  ["M9", 393.654, 253.340],
+  ["M9", 432.054, 6.940],
+  ["M9", 432.054, 10.940],
+  ["M9", 432.054, 14.940],
+  ["M9", 432.054, 18.940],
+  ["M9", 432.054, 22.940],
+  ["M9", 432.054, 45.340],
+  ["M9", 432.054, 49.340],
+  ["M9", 432.054, 53.340],
+  ["M9", 432.054, 57.340],
+  ["M9", 432.054, 61.340],
+  ["M9", 432.054, 83.740],
+  ["M9", 432.054, 87.740],
+  ["M9", 432.054, 91.740],
+  ["M9", 432.054, 95.740],
+  ["M9", 432.054, 99.740],
+  ["M9", 432.054, 122.140],
+  ["M9", 432.054, 126.140],
+  ["M9", 432.054, 130.140],
+  ["M9", 432.054, 134.140],
+  ["M9", 432.054, 138.140],
+  ["M9", 432.054, 160.540],
+  ["M9", 432.054, 164.540],
+  ["M9", 432.054, 168.540],
+  ["M9", 432.054, 172.540],
+  ["M9", 432.054, 176.540],
+  ["M9", 432.054, 198.940],
+  ["M9", 432.054, 202.940],
+  ["M9", 432.054, 206.940],
+  ["M9", 432.054, 210.940],
+  ["M9", 432.054, 214.940],
+  ["M9", 432.054, 237.340],
+  ["M9", 432.054, 241.340],
+  ["M9", 432.054, 245.340],
+  ["M9", 432.054, 249.340],
+  ["M9", 432.054, 253.340],
+  ["M9", 470.454, 6.940],
+  ["M9", 470.454, 10.940],
+  ["M9", 470.454, 14.940],
+  ["M9", 470.454, 18.940],
+  ["M9", 470.454, 22.940],
+  ["M9", 470.454, 45.340],
+  ["M9", 470.454, 49.340],
+  ["M9", 470.454, 53.340],
+  ["M9", 470.454, 57.340],
+  ["M9", 470.454, 61.340],
+  ["M9", 470.454, 83.740],
+  ["M9", 470.454, 87.740],
+  ["M9", 470.454, 91.740],
+  ["M9", 470.454, 95.740],
+  ["M9", 470.454, 99.740],
+  ["M9", 470.454, 122.140],
+  ["M9", 470.454, 126.140],
+  ["M9", 470.454, 130.140],
+  ["M9", 470.454, 134.140],
+  ["M9", 470.454, 138.140],
+  ["M9", 470.454, 160.540],
+  ["M9", 470.454, 164.540],
+  ["M9", 470.454, 168.540],
+  ["M9", 470.454, 172.540],
+  ["M9", 470.454, 176.540],
+  ["M9", 470.454, 198.940],
+  ["M9", 470.454, 202.940],
+  ["M9", 470.454, 206.940],
+  ["M9", 470.454, 210.940],
+  ["M9", 470.454, 214.940],
+  ["M9", 470.454, 237.340],
+  ["M9", 470.454, 241.340],
+  ["M9", 470.454, 245.340],
+  ["M9", 470.454, 249.340],
+  ["M9", 470.454, 253.340],
 ]
 sources.VSS = [
-  ["M9", 32.054, 30.661],
-  ["M9", 32.054, 34.661],
-  ["M9", 32.054, 38.661],
-  ["M9", 32.054, 42.661],
-  ["M9", 32.054, 46.661],
-  ["M9", 32.054, 81.861],
-  ["M9", 32.054, 85.861],
-  ["M9", 32.054, 89.861],
-  ["M9", 32.054, 93.861],
-  ["M9", 32.054, 97.861],
-  ["M9", 32.054, 133.061],
-  ["M9", 32.054, 137.061],
-  ["M9", 32.054, 141.061],
-  ["M9", 32.054, 145.061],
-  ["M9", 32.054, 149.061],
-  ["M9", 32.054, 184.261],
-  ["M9", 32.054, 188.261],
-  ["M9", 32.054, 192.261],
-  ["M9", 32.054, 196.261],
-  ["M9", 32.054, 200.261],
-  ["M9", 32.054, 235.461],
-  ["M9", 32.054, 239.461],
-  ["M9", 32.054, 243.461],
-  ["M9", 32.054, 247.461],
-  ["M9", 32.054, 251.461],
-  ["M9", 83.254, 30.661],
-  ["M9", 83.254, 34.661],
-  ["M9", 83.254, 38.661],
-  ["M9", 83.254, 42.661],
-  ["M9", 83.254, 46.661],
-  ["M9", 83.254, 81.861],
-  ["M9", 83.254, 85.861],
-  ["M9", 83.254, 89.861],
-  ["M9", 83.254, 93.861],
-  ["M9", 83.254, 97.861],
-  ["M9", 83.254, 133.061],
-  ["M9", 83.254, 137.061],
-  ["M9", 83.254, 141.061],
-  ["M9", 83.254, 145.061],
-  ["M9", 83.254, 149.061],
-  ["M9", 83.254, 184.261],
-  ["M9", 83.254, 188.261],
-  ["M9", 83.254, 192.261],
-  ["M9", 83.254, 196.261],
-  ["M9", 83.254, 200.261],
-  ["M9", 83.254, 235.461],
-  ["M9", 83.254, 239.461],
-  ["M9", 83.254, 243.461],
-  ["M9", 83.254, 247.461],
-  ["M9", 83.254, 251.461],
-  ["M9", 134.454, 30.661],
-  ["M9", 134.454, 34.661],
-  ["M9", 134.454, 38.661],
-  ["M9", 134.454, 42.661],
-  ["M9", 134.454, 46.661],
-  ["M9", 134.454, 81.861],
-  ["M9", 134.454, 85.861],
-  ["M9", 134.454, 89.861],
-  ["M9", 134.454, 93.861],
-  ["M9", 134.454, 97.861],
-  ["M9", 134.454, 133.061],
-  ["M9", 134.454, 137.061],
-  ["M9", 134.454, 141.061],
-  ["M9", 134.454, 145.061],
-  ["M9", 134.454, 149.061],
-  ["M9", 134.454, 184.261],
-  ["M9", 134.454, 188.261],
-  ["M9", 134.454, 192.261],
-  ["M9", 134.454, 196.261],
-  ["M9", 134.454, 200.261],
-  ["M9", 134.454, 235.461],
-  ["M9", 134.454, 239.461],
-  ["M9", 134.454, 243.461],
-  ["M9", 134.454, 247.461],
-  ["M9", 134.454, 251.461],
-  ["M9", 185.654, 30.661],
-  ["M9", 185.654, 34.661],
-  ["M9", 185.654, 38.661],
-  ["M9", 185.654, 42.661],
-  ["M9", 185.654, 46.661],
-  ["M9", 185.654, 81.861],
-  ["M9", 185.654, 85.861],
-  ["M9", 185.654, 89.861],
-  ["M9", 185.654, 93.861],
-  ["M9", 185.654, 97.861],
-  ["M9", 185.654, 133.061],
-  ["M9", 185.654, 137.061],
-  ["M9", 185.654, 141.061],
-  ["M9", 185.654, 145.061],
-  ["M9", 185.654, 149.061],
-  ["M9", 185.654, 184.261],
-  ["M9", 185.654, 188.261],
-  ["M9", 185.654, 192.261],
-  ["M9", 185.654, 196.261],
-  ["M9", 185.654, 200.261],
-  ["M9", 185.654, 235.461],
-  ["M9", 185.654, 239.461],
-  ["M9", 185.654, 243.461],
-  ["M9", 185.654, 247.461],
-  ["M9", 185.654, 251.461],
-  ["M9", 236.854, 30.661],
-  ["M9", 236.854, 34.661],
-  ["M9", 236.854, 38.661],
-  ["M9", 236.854, 42.661],
-  ["M9", 236.854, 46.661],
-  ["M9", 236.854, 81.861],
-  ["M9", 236.854, 85.861],
-  ["M9", 236.854, 89.861],
-  ["M9", 236.854, 93.861],
-  ["M9", 236.854, 97.861],
-  ["M9", 236.854, 133.061],
-  ["M9", 236.854, 137.061],
-  ["M9", 236.854, 141.061],
-  ["M9", 236.854, 145.061],
-  ["M9", 236.854, 149.061],
-  ["M9", 236.854, 184.261],
-  ["M9", 236.854, 188.261],
-  ["M9", 236.854, 192.261],
-  ["M9", 236.854, 196.261],
-  ["M9", 236.854, 200.261],
-  ["M9", 236.854, 235.461],
-  ["M9", 236.854, 239.461],
-  ["M9", 236.854, 243.461],
-  ["M9", 236.854, 247.461],
-  ["M9", 236.854, 251.461],
-  ["M9", 288.054, 30.661],
-  ["M9", 288.054, 34.661],
-  ["M9", 288.054, 38.661],
-  ["M9", 288.054, 42.661],
-  ["M9", 288.054, 46.661],
-  ["M9", 288.054, 81.861],
-  ["M9", 288.054, 85.861],
-  ["M9", 288.054, 89.861],
-  ["M9", 288.054, 93.861],
-  ["M9", 288.054, 97.861],
-  ["M9", 288.054, 133.061],
-  ["M9", 288.054, 137.061],
-  ["M9", 288.054, 141.061],
-  ["M9", 288.054, 145.061],
-  ["M9", 288.054, 149.061],
-  ["M9", 288.054, 184.261],
-  ["M9", 288.054, 188.261],
-  ["M9", 288.054, 192.261],
-  ["M9", 288.054, 196.261],
-  ["M9", 288.054, 200.261],
-  ["M9", 288.054, 235.461],
-  ["M9", 288.054, 239.461],
-  ["M9", 288.054, 243.461],
-  ["M9", 288.054, 247.461],
-  ["M9", 288.054, 251.461],
-  ["M9", 339.254, 30.661],
-  ["M9", 339.254, 34.661],
-  ["M9", 339.254, 38.661],
-  ["M9", 339.254, 42.661],
-  ["M9", 339.254, 46.661],
-  ["M9", 339.254, 81.861],
-  ["M9", 339.254, 85.861],
-  ["M9", 339.254, 89.861],
-  ["M9", 339.254, 93.861],
-  ["M9", 339.254, 97.861],
-  ["M9", 339.254, 133.061],
-  ["M9", 339.254, 137.061],
-  ["M9", 339.254, 141.061],
-  ["M9", 339.254, 145.061],
-  ["M9", 339.254, 149.061],
-  ["M9", 339.254, 184.261],
-  ["M9", 339.254, 188.261],
-  ["M9", 339.254, 192.261],
-  ["M9", 339.254, 196.261],
-  ["M9", 339.254, 200.261],
-  ["M9", 339.254, 235.461],
-  ["M9", 339.254, 239.461],
-  ["M9", 339.254, 243.461],
-  ["M9", 339.254, 247.461],
-  ["M9", 339.254, 251.461],
-  ["M9", 390.454, 30.661],
-  ["M9", 390.454, 34.661],
-  ["M9", 390.454, 38.661],
-  ["M9", 390.454, 42.661],
-  ["M9", 390.454, 46.661],
-  ["M9", 390.454, 81.861],
-  ["M9", 390.454, 85.861],
-  ["M9", 390.454, 89.861],
-  ["M9", 390.454, 93.861],
-  ["M9", 390.454, 97.861],
-  ["M9", 390.454, 133.061],
-  ["M9", 390.454, 137.061],
-  ["M9", 390.454, 141.061],
-  ["M9", 390.454, 145.061],
-  ["M9", 390.454, 149.061],
-  ["M9", 390.454, 184.261],
-  ["M9", 390.454, 188.261],
-  ["M9", 390.454, 192.261],
-  ["M9", 390.454, 196.261],
-  ["M9", 390.454, 200.261],
-  ["M9", 390.454, 235.461],
-  ["M9", 390.454, 239.461],
-  ["M9", 390.454, 243.461],
-  ["M9", 390.454, 247.461],
-  ["M9", 390.454, 251.461],
-  ["M9", 441.654, 30.661],
-  ["M9", 441.654, 34.661],
-  ["M9", 441.654, 38.661],
-  ["M9", 441.654, 42.661],
-  ["M9", 441.654, 46.661],
-  ["M9", 441.654, 81.861],
-  ["M9", 441.654, 85.861],
-  ["M9", 441.654, 89.861],
-  ["M9", 441.654, 93.861],
-  ["M9", 441.654, 97.861],
-  ["M9", 441.654, 133.061],
-  ["M9", 441.654, 137.061],
-  ["M9", 441.654, 141.061],
-  ["M9", 441.654, 145.061],
-  ["M9", 441.654, 149.061],
-  ["M9", 441.654, 184.261],
-  ["M9", 441.654, 188.261],
-  ["M9", 441.654, 192.261],
-  ["M9", 441.654, 196.261],
-  ["M9", 441.654, 200.261],
-  ["M9", 441.654, 235.461],
-  ["M9", 441.654, 239.461],
-  ["M9", 441.654, 243.461],
-  ["M9", 441.654, 247.461],
-  ["M9", 441.654, 251.461],
+  ["M9", 32.054, 26.140],
+  ["M9", 32.054, 30.140],
+  ["M9", 32.054, 34.140],
+  ["M9", 32.054, 38.140],
+  ["M9", 32.054, 42.140],
+  ["M9", 32.054, 64.540],
+  ["M9", 32.054, 68.540],
+  ["M9", 32.054, 72.540],
+  ["M9", 32.054, 76.540],
+  ["M9", 32.054, 80.540],
+  ["M9", 32.054, 102.940],
+  ["M9", 32.054, 106.940],
+  ["M9", 32.054, 110.940],
+  ["M9", 32.054, 114.940],
+  ["M9", 32.054, 118.940],
+  ["M9", 32.054, 141.340],
+  ["M9", 32.054, 145.340],
+  ["M9", 32.054, 149.340],
+  ["M9", 32.054, 153.340],
+  ["M9", 32.054, 157.340],
+  ["M9", 32.054, 179.740],
+  ["M9", 32.054, 183.740],
+  ["M9", 32.054, 187.740],
+  ["M9", 32.054, 191.740],
+  ["M9", 32.054, 195.740],
+  ["M9", 32.054, 218.140],
+  ["M9", 32.054, 222.140],
+  ["M9", 32.054, 226.140],
+  ["M9", 32.054, 230.140],
+  ["M9", 32.054, 234.140],
+  ["M9", 70.454, 26.140],
+  ["M9", 70.454, 30.140],
+  ["M9", 70.454, 34.140],
+  ["M9", 70.454, 38.140],
+  ["M9", 70.454, 42.140],
+  ["M9", 70.454, 64.540],
+  ["M9", 70.454, 68.540],
+  ["M9", 70.454, 72.540],
+  ["M9", 70.454, 76.540],
+  ["M9", 70.454, 80.540],
+  ["M9", 70.454, 102.940],
+  ["M9", 70.454, 106.940],
+  ["M9", 70.454, 110.940],
+  ["M9", 70.454, 114.940],
+  ["M9", 70.454, 118.940],
+  ["M9", 70.454, 141.340],
+  ["M9", 70.454, 145.340],
+  ["M9", 70.454, 149.340],
+  ["M9", 70.454, 153.340],
+  ["M9", 70.454, 157.340],
+  ["M9", 70.454, 179.740],
+  ["M9", 70.454, 183.740],
+  ["M9", 70.454, 187.740],
+  ["M9", 70.454, 191.740],
+  ["M9", 70.454, 195.740],
+  ["M9", 70.454, 218.140],
+  ["M9", 70.454, 222.140],
+  ["M9", 70.454, 226.140],
+  ["M9", 70.454, 230.140],
+  ["M9", 70.454, 234.140],
+  ["M9", 108.854, 26.140],
+  ["M9", 108.854, 30.140],
+  ["M9", 108.854, 34.140],
+  ["M9", 108.854, 38.140],
+  ["M9", 108.854, 42.140],
+  ["M9", 108.854, 64.540],
+  ["M9", 108.854, 68.540],
+  ["M9", 108.854, 72.540],
+  ["M9", 108.854, 76.540],
+  ["M9", 108.854, 80.540],
+  ["M9", 108.854, 102.940],
+  ["M9", 108.854, 106.940],
+  ["M9", 108.854, 110.940],
+  ["M9", 108.854, 114.940],
+  ["M9", 108.854, 118.940],
+  ["M9", 108.854, 141.340],
+  ["M9", 108.854, 145.340],
+  ["M9", 108.854, 149.340],
+  ["M9", 108.854, 153.340],
+  ["M9", 108.854, 157.340],
+  ["M9", 108.854, 179.740],
+  ["M9", 108.854, 183.740],
+  ["M9", 108.854, 187.740],
+  ["M9", 108.854, 191.740],
+  ["M9", 108.854, 195.740],
+  ["M9", 108.854, 218.140],
+  ["M9", 108.854, 222.140],
+  ["M9", 108.854, 226.140],
+  ["M9", 108.854, 230.140],
+  ["M9", 108.854, 234.140],
+  ["M9", 147.254, 26.140],
+  ["M9", 147.254, 30.140],
+  ["M9", 147.254, 34.140],
+  ["M9", 147.254, 38.140],
+  ["M9", 147.254, 42.140],
+  ["M9", 147.254, 64.540],
+  ["M9", 147.254, 68.540],
+  ["M9", 147.254, 72.540],
+  ["M9", 147.254, 76.540],
+  ["M9", 147.254, 80.540],
+  ["M9", 147.254, 102.940],
+  ["M9", 147.254, 106.940],
+  ["M9", 147.254, 110.940],
+  ["M9", 147.254, 114.940],
+  ["M9", 147.254, 118.940],
+  ["M9", 147.254, 141.340],
+  ["M9", 147.254, 145.340],
+  ["M9", 147.254, 149.340],
+  ["M9", 147.254, 153.340],
+  ["M9", 147.254, 157.340],
+  ["M9", 147.254, 179.740],
+  ["M9", 147.254, 183.740],
+  ["M9", 147.254, 187.740],
+  ["M9", 147.254, 191.740],
+  ["M9", 147.254, 195.740],
+  ["M9", 147.254, 218.140],
+  ["M9", 147.254, 222.140],
+  ["M9", 147.254, 226.140],
+  ["M9", 147.254, 230.140],
+  ["M9", 147.254, 234.140],
+  ["M9", 185.654, 26.140],
+  ["M9", 185.654, 30.140],
+  ["M9", 185.654, 34.140],
+  ["M9", 185.654, 38.140],
+  ["M9", 185.654, 42.140],
+  ["M9", 185.654, 64.540],
+  ["M9", 185.654, 68.540],
+  ["M9", 185.654, 72.540],
+  ["M9", 185.654, 76.540],
+  ["M9", 185.654, 80.540],
+  ["M9", 185.654, 102.940],
+  ["M9", 185.654, 106.940],
+  ["M9", 185.654, 110.940],
+  ["M9", 185.654, 114.940],
+  ["M9", 185.654, 118.940],
+  ["M9", 185.654, 141.340],
+  ["M9", 185.654, 145.340],
+  ["M9", 185.654, 149.340],
+  ["M9", 185.654, 153.340],
+  ["M9", 185.654, 157.340],
+  ["M9", 185.654, 179.740],
+  ["M9", 185.654, 183.740],
+  ["M9", 185.654, 187.740],
+  ["M9", 185.654, 191.740],
+  ["M9", 185.654, 195.740],
+  ["M9", 185.654, 218.140],
+  ["M9", 185.654, 222.140],
+  ["M9", 185.654, 226.140],
+  ["M9", 185.654, 230.140],
+  ["M9", 185.654, 234.140],
+  ["M9", 224.054, 26.140],
+  ["M9", 224.054, 30.140],
+  ["M9", 224.054, 34.140],
+  ["M9", 224.054, 38.140],
+  ["M9", 224.054, 42.140],
+  ["M9", 224.054, 64.540],
+  ["M9", 224.054, 68.540],
+  ["M9", 224.054, 72.540],
+  ["M9", 224.054, 76.540],
+  ["M9", 224.054, 80.540],
+  ["M9", 224.054, 102.940],
+  ["M9", 224.054, 106.940],
+  ["M9", 224.054, 110.940],
+  ["M9", 224.054, 114.940],
+  ["M9", 224.054, 118.940],
+  ["M9", 224.054, 141.340],
+  ["M9", 224.054, 145.340],
+  ["M9", 224.054, 149.340],
+  ["M9", 224.054, 153.340],
+  ["M9", 224.054, 157.340],
+  ["M9", 224.054, 179.740],
+  ["M9", 224.054, 183.740],
+  ["M9", 224.054, 187.740],
+  ["M9", 224.054, 191.740],
+  ["M9", 224.054, 195.740],
+  ["M9", 224.054, 218.140],
+  ["M9", 224.054, 222.140],
+  ["M9", 224.054, 226.140],
+  ["M9", 224.054, 230.140],
+  ["M9", 224.054, 234.140],
+  ["M9", 262.454, 26.140],
+  ["M9", 262.454, 30.140],
+  ["M9", 262.454, 34.140],
+  ["M9", 262.454, 38.140],
+  ["M9", 262.454, 42.140],
+  ["M9", 262.454, 64.540],
+  ["M9", 262.454, 68.540],
+  ["M9", 262.454, 72.540],
+  ["M9", 262.454, 76.540],
+  ["M9", 262.454, 80.540],
+  ["M9", 262.454, 102.940],
+  ["M9", 262.454, 106.940],
+  ["M9", 262.454, 110.940],
+  ["M9", 262.454, 114.940],
+  ["M9", 262.454, 118.940],
+  ["M9", 262.454, 141.340],
+  ["M9", 262.454, 145.340],
+  ["M9", 262.454, 149.340],
+  ["M9", 262.454, 153.340],
+  ["M9", 262.454, 157.340],
+  ["M9", 262.454, 179.740],
+  ["M9", 262.454, 183.740],
+  ["M9", 262.454, 187.740],
+  ["M9", 262.454, 191.740],
+  ["M9", 262.454, 195.740],
+  ["M9", 262.454, 218.140],
+  ["M9", 262.454, 222.140],
+  ["M9", 262.454, 226.140],
+  ["M9", 262.454, 230.140],
+  ["M9", 262.454, 234.140],
+  ["M9", 300.854, 26.140],
+  ["M9", 300.854, 30.140],
+  ["M9", 300.854, 34.140],
+  ["M9", 300.854, 38.140],
+  ["M9", 300.854, 42.140],
+  ["M9", 300.854, 64.540],
+  ["M9", 300.854, 68.540],
+  ["M9", 300.854, 72.540],
+  ["M9", 300.854, 76.540],
+  ["M9", 300.854, 80.540],
+  ["M9", 300.854, 102.940],
+  ["M9", 300.854, 106.940],
+  ["M9", 300.854, 110.940],
+  ["M9", 300.854, 114.940],
+  ["M9", 300.854, 118.940],
+  ["M9", 300.854, 141.340],
+  ["M9", 300.854, 145.340],
+  ["M9", 300.854, 149.340],
+  ["M9", 300.854, 153.340],
+  ["M9", 300.854, 157.340],
+  ["M9", 300.854, 179.740],
+  ["M9", 300.854, 183.740],
+  ["M9", 300.854, 187.740],
+  ["M9", 300.854, 191.740],
+  ["M9", 300.854, 195.740],
+  ["M9", 300.854, 218.140],
+  ["M9", 300.854, 222.140],
+  ["M9", 300.854, 226.140],
+  ["M9", 300.854, 230.140],
+  ["M9", 300.854, 234.140],
+  ["M9", 339.254, 26.140],
+  ["M9", 339.254, 30.140],
+  ["M9", 339.254, 34.140],
+  ["M9", 339.254, 38.140],
+  ["M9", 339.254, 42.140],
+  ["M9", 339.254, 64.540],
+  ["M9", 339.254, 68.540],
+  ["M9", 339.254, 72.540],
+  ["M9", 339.254, 76.540],
+  ["M9", 339.254, 80.540],
+  ["M9", 339.254, 102.940],
+  ["M9", 339.254, 106.940],
+  ["M9", 339.254, 110.940],
+  ["M9", 339.254, 114.940],
+  ["M9", 339.254, 118.940],
+  ["M9", 339.254, 141.340],
+  ["M9", 339.254, 145.340],
+  ["M9", 339.254, 149.340],
+  ["M9", 339.254, 153.340],
+  ["M9", 339.254, 157.340],
+  ["M9", 339.254, 179.740],
+  ["M9", 339.254, 183.740],
+  ["M9", 339.254, 187.740],
+  ["M9", 339.254, 191.740],
+  ["M9", 339.254, 195.740],
+  ["M9", 339.254, 218.140],
+  ["M9", 339.254, 222.140],
+  ["M9", 339.254, 226.140],
+  ["M9", 339.254, 230.140],
+  ["M9", 339.254, 234.140],
+  ["M9", 377.654, 26.140],
+  ["M9", 377.654, 30.140],
+  ["M9", 377.654, 34.140],
+  ["M9", 377.654, 38.140],
+  ["M9", 377.654, 42.140],
+  ["M9", 377.654, 64.540],
+  ["M9", 377.654, 68.540],
+  ["M9", 377.654, 72.540],
+  ["M9", 377.654, 76.540],
+  ["M9", 377.654, 80.540],
+  ["M9", 377.654, 102.940],
+  ["M9", 377.654, 106.940],
+  ["M9", 377.654, 110.940],
+  ["M9", 377.654, 114.940],
+  ["M9", 377.654, 118.940],
+  ["M9", 377.654, 141.340],
+  ["M9", 377.654, 145.340],
+  ["M9", 377.654, 149.340],
+  ["M9", 377.654, 153.340],
+  ["M9", 377.654, 157.340],
+  ["M9", 377.654, 179.740],
+  ["M9", 377.654, 183.740],
+  ["M9", 377.654, 187.740],
+  ["M9", 377.654, 191.740],
+  ["M9", 377.654, 195.740],
+  ["M9", 377.654, 218.140],
+  ["M9", 377.654, 222.140],
+  ["M9", 377.654, 226.140],
+  ["M9", 377.654, 230.140],
+  ["M9", 377.654, 234.140],
+  ["M9", 416.054, 26.140],
+  ["M9", 416.054, 30.140],
+  ["M9", 416.054, 34.140],
+  ["M9", 416.054, 38.140],
+  ["M9", 416.054, 42.140],
+  ["M9", 416.054, 64.540],
+  ["M9", 416.054, 68.540],
+  ["M9", 416.054, 72.540],
+  ["M9", 416.054, 76.540],
+  ["M9", 416.054, 80.540],
+  ["M9", 416.054, 102.940],
+  ["M9", 416.054, 106.940],
+  ["M9", 416.054, 110.940],
+  ["M9", 416.054, 114.940],
+  ["M9", 416.054, 118.940],
+  ["M9", 416.054, 141.340],
+  ["M9", 416.054, 145.340],
+  ["M9", 416.054, 149.340],
+  ["M9", 416.054, 153.340],
+  ["M9", 416.054, 157.340],
+  ["M9", 416.054, 179.740],
+  ["M9", 416.054, 183.740],
+  ["M9", 416.054, 187.740],
+  ["M9", 416.054, 191.740],
+  ["M9", 416.054, 195.740],
+  ["M9", 416.054, 218.140],
+  ["M9", 416.054, 222.140],
+  ["M9", 416.054, 226.140],
+  ["M9", 416.054, 230.140],
+  ["M9", 416.054, 234.140],
+  ["M9", 454.454, 26.140],
+  ["M9", 454.454, 30.140],
+  ["M9", 454.454, 34.140],
+  ["M9", 454.454, 38.140],
+  ["M9", 454.454, 42.140],
+  ["M9", 454.454, 64.540],
+  ["M9", 454.454, 68.540],
+  ["M9", 454.454, 72.540],
+  ["M9", 454.454, 76.540],
+  ["M9", 454.454, 80.540],
+  ["M9", 454.454, 102.940],
+  ["M9", 454.454, 106.940],
+  ["M9", 454.454, 110.940],
+  ["M9", 454.454, 114.940],
+  ["M9", 454.454, 118.940],
+  ["M9", 454.454, 141.340],
+  ["M9", 454.454, 145.340],
+  ["M9", 454.454, 149.340],
+  ["M9", 454.454, 153.340],
+  ["M9", 454.454, 157.340],
+  ["M9", 454.454, 179.740],
+  ["M9", 454.454, 183.740],
+  ["M9", 454.454, 187.740],
+  ["M9", 454.454, 191.740],
+  ["M9", 454.454, 195.740],
+  ["M9", 454.454, 218.140],
+  ["M9", 454.454, 222.140],
+  ["M9", 454.454, 226.140],
+  ["M9", 454.454, 230.140],
+  ["M9", 454.454, 234.140],
 ]
