@@ -8,9 +8,9 @@ puts "picture: read $::env(PICTURE_DEF)"
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
-# Hide fill and the crowded lower layers
+# Hide fill, the crowded lower layers and the supply mesh above M6
 gui::set_display_controls "Instances/Physical/*" visible false
-foreach layer {M1 M2 M3} { gui::set_display_controls "Layers/$layer" visible false }
+foreach layer {M1 M2 M3 M7 M8 M9} { gui::set_display_controls "Layers/$layer" visible false }
 
 # Route globally for the congestion map, on the level's own signal layers
 if {$::env(PICTURE_CONGESTION)} {
