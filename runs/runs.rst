@@ -30,3 +30,9 @@ and 5d26cfb then landed. In row 12 the DRC column counts the shorts that
 sign-off's LVS traced, since the run was stopped before DRC reported. The
 tile's stage table passed on the layout of row 9 (spread 144.1 ps) and
 missed on that of row 11 (187.0 ps).
+
+After row 12, commits efbfd82 and 86dbe88 moved the top's SRAM M6 straps
+to 10.8 um and its bumps to 38.4 um. A build of that state passed
+sign-off's timing and layout groups only (setup +27.2 ps at SS, hold
++13.2 ps at FF, static drop 1.33%, no router marker); LVS and DRC were not
+run on it, so whether the ECO stage's shorts remain is not known.
