@@ -21,7 +21,12 @@ set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
-set tile_pitch [snap [expr {$tile_width + $tile_channel}] $site_width]
+# The tile pitch is a whole number of the steps that keep a tile's pins on their tracks, so that every tile of
+# a row moves alike onto the tracks and no channel grows past tile_channel
+set tile_step [ord::dbu_to_microns [dict get [macro_grid_step [[ord::get_db] findMaster cpr_tile] 0] x]]
+set tile_pitch [snap [expr {$tile_width + $tile_channel}] $tile_step]
+set tile_gap [expr {$tile_pitch - $tile_width}]
+puts [format "stage: cpr_top tile pitch %.3f um in steps of %.3f um, channels %.3f um" $tile_pitch $tile_step $tile_gap]
 set die_width [expr {2 * $die_margin_x + 3 * $tile_pitch + $tile_width}]
 set spine_height [expr {2 * ($sram_gap + $sram_height) + $center_channel}]
 set die_height [snap [expr {2 * ($die_margin_y + $tile_height) + $spine_height} + $row_height] $row_height]
@@ -30,6 +35,10 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $site_width $row_height [expr {$die_width - $site_width}] [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "stage: cpr_top die %.2f x %.2f um" $die_width $die_height]
+set track_step [dict get [macro_grid_step [[ord::get_db] findMaster cpr_tile]] x]
+if {[ord::microns_to_dbu $tile_pitch] % $track_step} {
+    error "floorplan: the tile pitch $tile_pitch um is no multiple of the tracks' step of [ord::dbu_to_microns $track_step] um"
+}
 
 # Place tiles 0 to 3 in the south row from west to east, and 4 to 7 in the north row from east to west, turned
 set south_y [snap $die_margin_y $row_height]
@@ -48,7 +57,7 @@ set sram_rows [dict create \
     u_column3 [list [expr {$north_y - $sram_gap - $sram_height}] 0]]
 dict for {column place} $sram_rows {
     lassign $place y first_tile
-    set centre [expr {$die_margin_x + $first_tile * $tile_pitch + $tile_width + $tile_channel / 2.0}]
+    set centre [expr {$die_margin_x + $first_tile * $tile_pitch + $tile_width + $tile_gap / 2.0}]
     set y [snap $y $row_height]
     set a_x [snap [expr {$centre - $register_column / 2.0 - $sram_width}] $site_width]
     set b_x [snap [expr {$centre + $register_column / 2.0}] $site_width]
@@ -67,7 +76,7 @@ set block [ord::get_db_block]
 set channels {}
 foreach name {u_tile0 u_tile1 u_tile2 u_tile7 u_tile6 u_tile5} {
     set box [[$block findInst $name] getBBox]
-    lappend channels [list [$box xMax] [$box yMin] [expr {[$box xMax] + [ord::microns_to_dbu $tile_channel]}] [$box yMax]]
+    lappend channels [list [$box xMax] [$box yMin] [expr {[$box xMax] + [ord::microns_to_dbu $tile_gap]}] [$box yMax]]
 }
 proc inside_any {box areas} {
     foreach area $areas {

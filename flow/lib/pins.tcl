@@ -110,6 +110,39 @@ proc track_pattern {layer} {
     return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
 }
 
+# Steps of a macro's place, in database units, that keep the corner on the site grid and every signal pin on a
+# track of its layer: a dict with keys x and y, and the track pitch along each axis under pitch_x and pitch_y.
+# With use_tracks 0 the layers' pitches from the technology stand in for the track grid, which does not exist
+# before the floorplan.
+proc macro_grid_step {master {use_tracks 1}} {
+    set block [ord::get_db_block]
+    if {$use_tracks} {
+        set site [[lindex [$block getRows] 0] getSite]
+    } else {
+        set site NULL
+        foreach lib [[ord::get_db] getLibs] {
+            set site [$lib findSite $::site]
+            if {$site ne "NULL"} break
+        }
+        if {$site eq "NULL"} { error "floorplan: no site $::site" }
+    }
+    set step [dict create x [$site getWidth] y [$site getHeight]]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
+                set pitch [expr {$use_tracks ? [lindex [track_pattern $layer] 1] : [$layer getPitch]}]
+                set now [dict get $step $axis]
+                dict set step $axis [expr {$now / [gcd $now $pitch] * $pitch}]
+                dict set step pitch_$axis $pitch
+            }
+        }
+    }
+    return $step
+}
+
 # Place a macro near x y (microns, lower left corner), with every signal pin on a track of its layer and the
 # corner on the site grid, inside the core
 proc place_macro_on_tracks {name x y orientation} {
@@ -120,19 +153,9 @@ proc place_macro_on_tracks {name x y orientation} {
 
     # Steps that keep both grids: the site and every pin layer's track pitch
     set site [[lindex [$block getRows] 0] getSite]
-    set step [dict create x [$site getWidth] y [$site getHeight]]
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? "y" : "x"}]
-                set pitch [lindex [track_pattern $layer] 1]
-                set now [dict get $step $axis]
-                dict set step $axis [expr {$now / [gcd $now $pitch] * $pitch}]
-                set track_pitch($axis) $pitch
-            }
-        }
+    set step [macro_grid_step [$inst getMaster]]
+    foreach axis {x y} {
+        if {[dict exists $step pitch_$axis]} { set track_pitch($axis) [dict get $step pitch_$axis] }
     }
 
     # Move along the tracks to the nearest place on the site grid that stays in the core
