@@ -39,9 +39,11 @@ set_input_delay {*}$outside -max $delayed_budget [get_ports sym_dly_data*]
 set_input_delay {*}$outside -min 0 [get_ports sym_dly_data*]
 
 # Unwrapped phase
-# 520 ps = 0.58 of the period: the phase register sits in the spine's center channel, up to about 250 um of
-# buffered wire from the farthest lane pins, so the wire takes the longer share.
-set phase_budget 520
+# 580 ps = 0.65 of the period: the phase register sits in the spine's center channel, up to about 250 um of
+# buffered wire from the farthest lane pins, so the wire takes the longer share. The tile's part is only the
+# input buffering ahead of its phase register (about 100 ps), and this share keeps that stage inside the stage
+# band of the specification.
+set phase_budget 580
 set_input_delay {*}$outside -max $phase_budget [get_ports phase_in_*]
 set_input_delay {*}$outside -min 0 [get_ports phase_in_*]
 

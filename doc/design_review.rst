@@ -134,7 +134,7 @@ Second review
        the decision or estimate logic. The fold of each symbol moves
        ahead of the tile's input registers. The late link stages add the
        lane pairs registered at the early stage into the own and last-k
-       sums. The phase input, a port stage, takes a budget of 520 ps
+       sums. The phase input, a port stage, takes a budget of 580 ps
        because its far register sits in the center channel.
      - ``scripts/stage_table.tcl`` on the routed tile, recorded in
        ``runs/stage_table.rst``

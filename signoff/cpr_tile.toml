@@ -47,7 +47,7 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "phase_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.580]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
