@@ -385,6 +385,23 @@ def case_reset():
     for _ in range(RESET_DELAY):
         stimulus.step(None)
     stimulus.run(20, carrier)
+
+    # Reset in mid-traffic far from a phase of zero, then send only middle symbols. The first windows after the
+    # reset sum to zero and must decide against 0, not against the estimates held from before the reset.
+    carrier.phase = 25.0
+    stimulus.run(30, carrier)
+    for _ in range(3):
+        stimulus.step(carrier(), rst=0)
+    for _ in range(RESET_DELAY):
+        stimulus.step(carrier())
+    quiet = Carrier(rng, phase=carrier.phase, noise=1.0)
+    for _ in range(3):
+        symbols = quiet.receive(ring_points(rng, MIDDLE_POINTS))
+        if any(model.front_end(i_value, q_value, model.RESET_CONFIG)[1] != model.MIDDLE
+               for i_value, q_value in symbols):
+            raise RuntimeError("reset: a word meant for middle symbols left the middle ring")
+        stimulus.step(symbols)
+    stimulus.run(10, carrier)
     stimulus.drain()
     return stimulus
 
@@ -766,6 +783,19 @@ def case_extremes():
                     for lane in rng.sample(range(model.LANES), 4):
                         symbols[tile * model.LANES + lane] = rng.choice(squares[threshold - rng.randrange(2)])
                 stimulus.step(symbols)
+
+    # middle lanes at the sign decision's boundaries, at k = 0 and between gaps so that each window is its own tile
+    stimulus.write(THR_INNER, model.RESET_CONFIG["thr_inner"])
+    stimulus.write(THR_OUTER, model.RESET_CONFIG["thr_outer"])
+    stimulus.write(OFFSET, model.RESET_CONFIG["offset"])
+    stimulus.write(WINDOW, 0)
+    stimulus.write(COMMIT, 1)
+    stimulus.settle(carrier)
+    stimulus.step(None)
+    for symbols in decision_boundary_words(rng, dict(model.RESET_CONFIG, window=0)):
+        stimulus.step(symbols)
+    stimulus.step(None)
+    stimulus.run(4, carrier)
     stimulus.drain()
     stimulus.read(STATUS)
     stimulus.settle()
@@ -788,6 +818,84 @@ def boundary_thresholds(squares, bits=15):
         chosen.append(best)
         missing -= pairs(best)
     return chosen
+
+
+# Differences of a middle lane's phi4 against C at which a change of 2 in phi4 moves the decision: just above a
+# boundary when phi4 has bit 1 set, just below one when it has bit 1 clear
+BOUNDARY_ABOVE = (0, 1, 512, 513)
+BOUNDARY_BELOW = (510, 511, 1022, 1023)
+
+
+def boundary_difference(phi4, coarse):
+    difference = (phi4 - coarse) % 1024
+    if (phi4 >> 1) & 1:
+        return difference if difference in BOUNDARY_ABOVE else None
+    return difference if difference in BOUNDARY_BELOW else None
+
+
+def decision_boundary_words(rng, config, cycles=16):
+    """Words in which two coarse lanes of each tile set C and the six middle lanes lie at a decision boundary.
+
+    The coarse lanes move by one place a cycle, so that every lane is tested in every tile.
+    """
+    middle = {}
+    coarse = {}
+    for i_value in range(-128, 128):
+        for q_value in range(-128, 128):
+            phi4, ring = model.front_end(i_value, q_value, config)
+            if ring == model.MIDDLE:
+                middle.setdefault(phi4, []).append((i_value, q_value))
+            else:
+                coarse.setdefault(((phi4 + 4) >> 3) % 128, []).append((i_value, q_value))
+
+    # find the coarse pairs that give each boundary difference
+    by_difference = {}
+    indices = sorted(coarse)
+    for first in indices:
+        for second in indices[indices.index(first):]:
+            x_sum = model.UNIT_VECTORS[first][0] + model.UNIT_VECTORS[second][0]
+            y_sum = model.UNIT_VECTORS[first][1] + model.UNIT_VECTORS[second][1]
+            if x_sum == 0 and y_sum == 0:
+                continue
+            angle = model.atan10(x_sum, y_sum)
+            for phi4 in middle:
+                difference = boundary_difference(phi4, angle)
+                if difference is not None:
+                    by_difference.setdefault(difference, []).append((first, second, phi4))
+    differences = BOUNDARY_ABOVE + BOUNDARY_BELOW
+    missing = [difference for difference in differences if difference not in by_difference]
+    if missing:
+        raise RuntimeError(f"extremes: no middle symbol reaches the differences {missing}")
+
+    # build the words, checking each middle lane against the model's coarse estimate
+    words = []
+    seen = set()
+    for cycle in range(cycles):
+        symbols = []
+        for tile in range(model.TILES):
+            difference = differences[(cycle + 3 * tile) % len(differences)]
+            first, second, phi4 = rng.choice(by_difference[difference])
+            places = (cycle % model.LANES, (cycle + model.LANES // 2) % model.LANES)
+            lanes = [rng.choice(middle[phi4]) for _ in range(model.LANES)]
+            lanes[places[0]] = rng.choice(coarse[first])
+            lanes[places[1]] = rng.choice(coarse[second])
+            vectors = []
+            for i_value, q_value in lanes:
+                value, ring = model.front_end(i_value, q_value, config)
+                vectors.append((0, 0) if ring == model.MIDDLE else model.angle_vector(value))
+            angle = model.atan10(*model.vector_sum(vectors))
+            for lane, (i_value, q_value) in enumerate(lanes):
+                value, ring = model.front_end(i_value, q_value, config)
+                if ring == model.MIDDLE:
+                    reached = boundary_difference(value, angle)
+                    if reached is None:
+                        raise RuntimeError(f"extremes: lane {lane} of tile {tile} missed the decision boundary")
+                    seen.add((tile, lane, reached in BOUNDARY_ABOVE))
+            symbols += lanes
+        words.append(symbols)
+    if len(seen) != 2 * model.TILES * model.LANES:
+        raise RuntimeError("extremes: some lane never met a boundary from both sides")
+    return words
 
 
 def case_mixed():
