@@ -102,3 +102,9 @@ reason = "scan chains are stitched in layout; the RTL ties scan_out low"
 workload = "case=workload,sustained"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Port rules checked at the tile's own ports, with the links looped back and driven at random
+[[extra_bench]]
+top = "cpr_tile_ports_tb"
+files = ["tests/ports/cpr_tile_ports_tb.sv"]
+plusargs = ["+links=loop", "+links=random"]
