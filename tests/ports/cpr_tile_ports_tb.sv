@@ -168,8 +168,8 @@ module cpr_tile_ports_tb;
       quiet_plan[c] = 1'b0;
     end
 
-    // Offer a word whose estimate reaches the stage-27 register at the first reset edge. It differs from
-    // the steering words, so the register visibly takes it while est_out_valid falls.
+    // Offer a word whose estimate reaches the stage-27 register at the first edge of the mid-traffic reset.
+    // It differs from the steering words, so the register visibly takes it while est_out_valid falls.
     valid_plan[DROP_CYCLE] = 1'b1;
     valid_plan[DROP_CYCLE + 6] = 1'b1;
     data_plan[DROP_CYCLE + 6] = steer_word;
