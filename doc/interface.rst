@@ -183,8 +183,11 @@ nbr_next_fine_in     in    1+22  east  next tile's first-k fine sum, sampled at 
 In the table, 1+22 means a ``_valid`` port and a ``_data[21:0]`` port.
 The data holds the x component in bits 10:0 and the y component in bits
 21:11, both two's complement, and is 0 while its valid bit is low.
-``sym_out_sat`` is 0 while ``sym_out_valid`` is low. ``est_out_data`` holds
-the last estimate while ``est_out_valid`` is low. The tile
+``sym_out_sat`` is 0 while ``sym_out_valid`` is low. ``est_out_data`` has no
+reset value and is unknown until the first estimate. It then holds the last
+estimate while ``est_out_valid`` is low, except at a reset edge, where it
+takes the estimate of the word that the reset drops. The top reads
+it only with ``est_out_valid`` high. The tile
 rotates the delayed symbols with the phase that arrives three cycles
 before they leave: ``phase_in`` sampled at edge ``p`` and ``sym_dly_data``
 sampled at edge ``p+1`` give ``sym_out`` after edge ``p+3``.
