@@ -85,6 +85,43 @@ if {$corner eq "slow"} {
     }
     puts "stage: cpr_tile abstract: [dict size $moved] pins take the [dict size $taken] wires that touch them"
 
+    # List the via cuts near the edge as obstructions. The abstract has no cut layers, and without them the
+    # top's router dropped its own via onto a pin 24 nm from the tile's via under it.
+    set tech [ord::get_db_tech]
+    set die [[ord::get_db_block] getDieArea]
+    set band [ord::microns_to_dbu 0.2]
+    set cuts {}
+    set file [open $::env(BUILD_DIR)/$::env(VIEW_STAGE).def]
+    set in_nets 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^(SPECIAL)?NETS } $line]} { set in_nets 1 }
+        if {[regexp {^END (SPECIAL)?NETS} $line]} { set in_nets 0 }
+        if {!$in_nets} continue
+        if {![regexp {(?:ROUTED|NEW) \S+ \( (-?\d+) (-?\d+)(?: -?\d+)? \) (\w+)\s*;?\s*$} $line -> x y name]} continue
+        if {$x > [$die xMin] + $band && $x < [$die xMax] - $band && $y > [$die yMin] + $band && $y < [$die yMax] - $band} {
+            continue
+        }
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} continue
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+            dict lappend cuts [$layer getName] [format "      RECT  %s %s %s %s ;" \
+                [ord::dbu_to_microns [expr {$x + [$box xMin]}]] [ord::dbu_to_microns [expr {$y + [$box yMin]}]] \
+                [ord::dbu_to_microns [expr {$x + [$box xMax]}]] [ord::dbu_to_microns [expr {$y + [$box yMax]}]]]
+        }
+    }
+    close $file
+    set obstruction [lsearch -exact $text "  OBS"]
+    if {$obstruction < 0} { error "views: the abstract has no OBS section" }
+    set count 0
+    dict for {layer rects} $cuts {
+        set text [linsert $text [incr obstruction] "    LAYER $layer ;" {*}[lsort -unique $rects]]
+        incr obstruction [llength [lsort -unique $rects]]
+        incr count [llength [lsort -unique $rects]]
+    }
+    puts "stage: cpr_tile abstract: $count via cuts within 0.2 um of the edge listed as obstructions"
+
     # Allow the mirrored and turned copies of the north row, which the abstract does not declare
     set file [open $lef w]
     puts -nonewline $file [regsub {(\n\s*CLASS BLOCK ;)} [join $text \n] "\\1\n  SYMMETRY X Y ;"]
