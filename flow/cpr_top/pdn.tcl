@@ -16,7 +16,9 @@ add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -
 add_pdn_stripe -grid top_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 6.4
 add_pdn_stripe -grid top_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 12.8 -offset 6.4
 add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M7}
+# Cut the stacks from the straps to the rails at 80 nm, since the default pitch leaves 34 nm between V6 cuts
+# and V6 needs 45 nm
+add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
