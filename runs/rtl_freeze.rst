@@ -24,6 +24,15 @@ At the freeze the bench passes all ten runs at both levels, and coverage
 mutants caught, at the tile) pass in sign-off. CI runs coverage and
 mutants at both levels on every landing.
 
+After the freeze the bench grew, with the RTL unchanged. Commit 9298c0e
+adds middle lanes at the sign decision's boundaries and zero-sum windows
+after a reset in traffic to the bench cases, and commit 69b5789 adds the
+tile port bench (``tests/ports/cpr_tile_ports_tb.sv``), which checks the
+tile's interface rules at its own ports. With both, sign-off catches every
+drawn tile mutant (30 of 30, and 20 of 20 in control logic). The port
+bench also showed that the tile's estimate output takes the dropped
+word's estimate at a reset edge, which ``doc/interface.rst`` now states.
+
 What the freeze leaves open in the RTL: the first all-middle window after a
 reset decides against a coarse estimate of 0 (finding D1 of the design
 review).
