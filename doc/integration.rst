@@ -29,6 +29,12 @@ carries the fast clock-to-output and hides no hold miss at a higher level.
 Figures that depend on the SRAM macros rest on the kit's typical-only
 view of ``fakeram7_64x256`` and are estimates.
 
+The tile's abstract keeps the exact metal within 1 um of its edge and also
+lists its via cuts within 0.2 um of the edge as obstructions, so that a
+router reaching a tile pin keeps its own vias clear of the cuts under the
+pin. Without them the top's router placed vias 24 nm from the tile's, which
+breaks the V4 spacing rule.
+
 Symbols
 -------
 

@@ -76,22 +76,22 @@ ignored, data word included.
 Registers
 ---------
 
-======= ============= ===== ====== ===== ===================================================
-Address Name          Bits  Access Reset Meaning
-======= ============= ===== ====== ===== ===================================================
-0x00    ID            15:0  RO     0x4350 block identifier
-0x01    THR_INNER     15:0  RW     3016  staged: inner ring when I*I+Q*Q is below it
-0x02    THR_OUTER     15:0  RW     7896  staged: outer ring when I*I+Q*Q is at or above it
-0x03    OFFSET        9:0   RW     326   staged: middle-ring offset, 10-bit angle
-0x04    WINDOW        1:0   RW     3     staged: neighbor lanes k = 0, 2, 4, 8 for 0 to 3
-0x05    COMMIT        0     WO     --    1 copies the staged set into the active set
-0x06    STATUS        0     RW1C   0     output saturation seen
-0x06    STATUS        15:8  RO     8     lanes per tile
-0x11    THR_INNER_ACT 15:0  RO     3016  active value
-0x12    THR_OUTER_ACT 15:0  RO     7896  active value
-0x13    OFFSET_ACT    9:0   RO     326   active value
-0x14    WINDOW_ACT    1:0   RO     3     active value
-======= ============= ===== ====== ===== ===================================================
+======= ============= ===== ====== ====== ===================================================
+Address Name          Bits  Access Reset  Meaning
+======= ============= ===== ====== ====== ===================================================
+0x00    ID            15:0  RO     0x4350  block identifier
+0x01    THR_INNER     15:0  RW     3016   staged: inner ring when I*I+Q*Q is below it
+0x02    THR_OUTER     15:0  RW     7896   staged: outer ring when I*I+Q*Q is at or above it
+0x03    OFFSET        9:0   RW     326    staged: middle-ring offset, 10-bit angle
+0x04    WINDOW        1:0   RW     3      staged: neighbor lanes k = 0, 2, 4, 8 for 0 to 3
+0x05    COMMIT        0     WO     --     1 copies the staged set into the active set
+0x06    STATUS        0     RW1C   0      output saturation seen
+0x06    STATUS        15:8  RO     8      lanes per tile
+0x11    THR_INNER_ACT 15:0  RO     3016   active value
+0x12    THR_OUTER_ACT 15:0  RO     7896   active value
+0x13    OFFSET_ACT    9:0   RO     326    active value
+0x14    WINDOW_ACT    1:0   RO     3      active value
+======= ============= ===== ====== ====== ===================================================
 
 Bits that are not listed read as 0 and ignore writes. ``COMMIT`` reads as 0.
 
@@ -147,38 +147,39 @@ The tile is instantiated eight times in the top, and its ports are reached
 only through it. A tile port is sampled or driven by a register on its own
 side. Edges are those of the top's stage table.
 
-==================== ===== ===== ===== ==========================================
-Port                 Dir   Width Side  Function
-==================== ===== ===== ===== ==========================================
-clk                  in    1     spine clock
-rst_n                in    1     spine synchronous reset from the top, active low
-scan_en              in    1     spine scan shift enable
-scan_in, scan_out    in/out 4    spine scan chains
-sym_in_valid         in    1     spine symbols for estimation, sampled at edge 3
-sym_in_data          in    128   spine lane l at bits 16l+15:16l
-cfg_thr_inner        in    16    spine active THR_INNER of this input cycle
-cfg_thr_outer        in    16    spine active THR_OUTER of this input cycle
-cfg_offset           in    10    spine active OFFSET of this input cycle
-cfg_window           in    2     spine active WINDOW of this input cycle
-est_out_valid        out   1     spine tile estimate, driven after edge 27
-est_out_data         out   8     spine theta
-phase_in_valid       in    1     spine unwrapped phase, sampled at edge 30
-phase_in_data        in    10    spine P
-sym_dly_data         in    128   spine delayed symbols, sampled at edge 31
-sym_out_valid        out   1     spine corrected symbols, driven after edge 33
-sym_out_data         out   128   spine 0 while sym_out_valid is low
-sym_out_sat          out   1     spine some lane saturated in this word
-nbr_prev_coarse_early out  1+22  west  first-k coarse sum, driven after edge 7
-nbr_prev_coarse_late out   1+22  west  the same, one cycle later
-nbr_next_coarse_late out   1+22  east  last-k coarse sum, driven after edge 8
-nbr_prev_coarse_in   in    1+22  west  previous tile's last-k coarse sum, sampled at edge 9
-nbr_next_coarse_in   in    1+22  east  next tile's first-k coarse sum, sampled at edge 9
-nbr_prev_fine_early  out   1+22  west  first-k fine sum, driven after edge 18
-nbr_prev_fine_late   out   1+22  west  the same, one cycle later
-nbr_next_fine_late   out   1+22  east  last-k fine sum, driven after edge 19
-nbr_prev_fine_in     in    1+22  west  previous tile's last-k fine sum, sampled at edge 20
-nbr_next_fine_in     in    1+22  east  next tile's first-k fine sum, sampled at edge 20
-==================== ===== ===== ===== ==========================================
+===================== ===== ===== ===== ==========================================
+Port                  Dir   Width Side  Function
+===================== ===== ===== ===== ==========================================
+clk                   in    1     spine clock
+rst_n                 in    1     spine synchronous reset from the top, active low
+scan_en               in    1     spine scan shift enable
+scan_in               in    4     spine scan chain inputs
+scan_out              out   4     spine scan chain outputs
+sym_in_valid          in    1     spine symbols for estimation, sampled at edge 3
+sym_in_data           in    128   spine lane l at bits 16l+15:16l
+cfg_thr_inner         in    16    spine active THR_INNER of this input cycle
+cfg_thr_outer         in    16    spine active THR_OUTER of this input cycle
+cfg_offset            in    10    spine active OFFSET of this input cycle
+cfg_window            in    2     spine active WINDOW of this input cycle
+est_out_valid         out   1     spine tile estimate, driven after edge 27
+est_out_data          out   8     spine theta
+phase_in_valid        in    1     spine unwrapped phase, sampled at edge 30
+phase_in_data         in    10    spine P
+sym_dly_data          in    128   spine delayed symbols, sampled at edge 31
+sym_out_valid         out   1     spine corrected symbols, driven after edge 33
+sym_out_data          out   128   spine 0 while sym_out_valid is low
+sym_out_sat           out   1     spine some lane saturated in this word
+nbr_prev_coarse_early out   1+22  west  first-k coarse sum, driven after edge 7
+nbr_prev_coarse_late  out   1+22  west  the same, one cycle later
+nbr_next_coarse_late  out   1+22  east  last-k coarse sum, driven after edge 8
+nbr_prev_coarse_in    in    1+22  west  previous tile's last-k coarse sum, sampled at edge 9
+nbr_next_coarse_in    in    1+22  east  next tile's first-k coarse sum, sampled at edge 9
+nbr_prev_fine_early   out   1+22  west  first-k fine sum, driven after edge 18
+nbr_prev_fine_late    out   1+22  west  the same, one cycle later
+nbr_next_fine_late    out   1+22  east  last-k fine sum, driven after edge 19
+nbr_prev_fine_in      in    1+22  west  previous tile's last-k fine sum, sampled at edge 20
+nbr_next_fine_in      in    1+22  east  next tile's first-k fine sum, sampled at edge 20
+===================== ===== ===== ===== ==========================================
 
 In the table, 1+22 means a ``_valid`` port and a ``_data[21:0]`` port.
 The data holds the x component in bits 10:0 and the y component in bits
