@@ -8,22 +8,28 @@ two modes where sign-off ran. Overflow is the global router's, and DRC
 counts the router's violations and, where sign-off ran, its deck's. The
 area is the standard-cell utilization of the level's core.
 
-=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
-No. Level     Commit Stage reached                 WNS (ps)  TNS     Hold    Overflow DRC   Util.  Record
-=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
-1   both      9a6ca21 synthesis                    --        --      --      --       --    --     synthesis_lanes.rst
-2   cpr_tile  0421940 route                        +16.1     0       +9.8    0        0     64%    (flow bring-up)
-3   cpr_top   0707daf placement, ideal clocks      +25.7     0       --      --       --    --     (flow bring-up)
-4   cpr_tile  2726933 sign-off: FAIL (record only) +25.1     0       +2.4    0        0     63.8%  signoff_tile_1.rst
-5   cpr_tile  c317bb1 stage table: FAIL            --        --      --      --       --    --     stage_table.rst (history)
-6   cpr_top   a75a151 sign-off timing, layout      --        --      --      0        7,038 --     signoff_top_1.rst
-7   cpr_tile  685c313 sign-off: FAIL (electrical)  +26.0     0       +4.2    0        0     63.7%  signoff_tile_2.rst
-8   cpr_top   316c7c8 sign-off timing, layout      -19.6     -28.8   +5.6    0        0     51.8%  signoff_top_1.rst
-9   cpr_tile  7600737 sign-off: PASS               +21.5     0       +0.1    0        0     63.5%  signoff_tile_2.rst
-10  cpr_top   5d26cfb sign-off, stopped in DRC     -3.7      -3.7    --      0        0     --     signoff_top_2.rst
-11  cpr_tile  6318fcb sign-off: PASS               +22.4     0       +2.6    0        0     63.6%  signoff_top_2.rst
-12  cpr_top   6318fcb sign-off, stopped at landing met       0       met     0        328   --     signoff_top_2.rst
-=== ========= ===== ============================== ========= ======= ======= ======== ===== ====== =======================
+=== ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
+No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Overflow DRC    Util. Record
+=== ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
+1   both     9a6ca21 synthesis                          --       --    --    --       --     --    synthesis_lanes.rst
+2   cpr_tile 0421940 route                              +16.1    0     +9.8  0        0      64%   (flow bring-up)
+3   cpr_top  0707daf placement, ideal clocks            +25.7    0     --    --       --     --    (flow bring-up)
+4   cpr_tile 2726933 sign-off: FAIL (record only)       +25.1    0     +2.4  0        0      63.8% signoff_tile_1.rst
+5   cpr_tile c317bb1 stage table: FAIL                  --       --    --    --       --     --    stage_table.rst (history)
+6   cpr_top  a75a151 sign-off timing, layout            --       --    --    0        7,038  --    signoff_top_1.rst
+7   cpr_tile 685c313 sign-off: FAIL (electrical)        +26.0    0     +4.2  0        0      63.7% signoff_tile_2.rst
+8   cpr_top  316c7c8 sign-off timing, layout            -19.6    -28.8 +5.6  0        0      51.8% signoff_top_1.rst
+9   cpr_tile 7600737 sign-off: PASS                     +21.5    0     +0.1  0        0      63.5% signoff_tile_2.rst
+10  cpr_top  5d26cfb sign-off, stopped in DRC           -3.7     -3.7  --    0        0      --    signoff_top_2.rst
+11  cpr_tile 6318fcb sign-off: PASS                     +22.4    0     +2.6  0        0      63.6% signoff_top_2.rst
+12  cpr_top  6318fcb sign-off, stopped at landing       met      0     met   0        328    --    signoff_top_2.rst
+13  cpr_tile dd304b2 sign-off: PASS                     +18.3    0     +2.4  0        0      63.5% signoff_3.rst
+14  cpr_top  dd304b2 sign-off: FAIL (rows, DRC)         +15.3    0     +13.2 0        67,859 51.9% signoff_3.rst
+15  cpr_tile 123905a sign-off: PASS                     +18.3    0     +2.4  0        0      63.5% signoff_3.rst
+16  cpr_top  123905a sign-off, stopped in DRC           --       --    --    0        --     --    signoff_3.rst
+17  cpr_tile aec837e sign-off: PASS                     +18.3    0     +2.4  0        0      63.5% signoff_3.rst
+18  cpr_top  aec837e sign-off: PASS                     +3.1     0     +12.7 0        0      51.8% signoff_3.rst
+=== ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
 and 5d26cfb then landed. In row 12 the DRC column counts the shorts that
@@ -32,7 +38,15 @@ tile's stage table passed on the layout of row 9 (spread 144.1 ps) and
 missed on that of row 11 (187.0 ps).
 
 After row 12, commits efbfd82 and 86dbe88 moved the top's SRAM M6 straps
-to 10.8 um and its bumps to 38.4 um. A build of that state passed
-sign-off's timing and layout groups only (setup +27.2 ps at SS, hold
-+13.2 ps at FF, static drop 1.33%, no router marker); LVS and DRC were not
-run on it, so whether the ECO stage's shorts remain is not known.
+to 10.8 um and its bumps to 38.4 um, and commits 2c35837 and dd304b2 set
+the tile pitch on the tracks' step and the tile's phase input budget. Rows
+13 to 18 ran in fresh clones. The builds of rows 13 to 16 gave identical
+DEF files, and row 16 was stopped in DRC since its layout was that of row
+14. Row 14 failed also on three pending rows that its layout had cleared,
+which commit 123905a removed. Commits 382300a and aec837e then changed the
+tile's abstract and the top's grid for the DRC markers of row 14. In rows
+14 and 18 the DRC column counts the deck's judged markers on 270 of the
+die's 1,350 windows. Row 18 is the second run of that commit: the first
+started beside the tile's own run and failed only the levels check, since
+the tile's GDS had not yet been judged. The tile's stage table passes on the layout of rows
+13, 15 and 17 (spread 141.8 ps).

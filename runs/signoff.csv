@@ -4,15 +4,33 @@ cpr_tile,bench_latency_cycles,35
 cpr_tile,bench_steady_end_ns,301.371
 cpr_tile,bench_steady_start_ns,39.116
 cpr_tile,bench_symbols_per_cycle,64
-cpr_tile,cell_area_um2,3529.61
+cpr_tile,cell_area_um2,3525.5
 cpr_tile,core_area_um2,5583.91
 cpr_tile,die_area_um2,5930.79
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.00257
+cpr_tile,hold_slack_ns,0.002364
 cpr_tile,period_ns,0.889
-cpr_tile,power_mw,18.8573
-cpr_tile,setup_slack_ns,0.02244
+cpr_tile,power_mw,18.9796
+cpr_tile,setup_slack_ns,0.018333
 cpr_tile,synth_cells,22415
 cpr_tile,timed_endpoints,14892
-cpr_tile,wire_length_um,90594.8
+cpr_tile,wire_length_um,90851.6
+cpr_top,bench_cycles,376
+cpr_top,bench_latency_cycles,35
+cpr_top,bench_steady_end_ns,301.371
+cpr_top,bench_steady_start_ns,39.116
+cpr_top,bench_symbols_per_cycle,64
+cpr_top,cell_area_um2,5794.73
+cpr_top,core_area_um2,127356
+cpr_top,die_area_um2,127649
+cpr_top,excepted_endpoints,4
+cpr_top,exceptions,6
+cpr_top,hold_slack_ns,0.012723
+cpr_top,max_delays_ns,0.889
+cpr_top,period_ns,0.889
+cpr_top,power_mw,261.767
+cpr_top,setup_slack_ns,0.003131
+cpr_top,synth_cells,15666
+cpr_top,timed_endpoints,41208
+cpr_top,wire_length_um,1.13248e+06
