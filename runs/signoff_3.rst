@@ -2,7 +2,7 @@ Whole sign-off runs of both levels, third pass
 ==============================================
 
 Every run below was made with ``signoff run signoff/<level>.toml --record
--j 4`` in a fresh clone whose ``build/`` was empty, after ``make`` had built
+-j 4`` (one at ``-j 12``, as noted) in a fresh clone whose ``build/`` was empty, after ``make`` had built
 both levels there at 8 threads. The tile ran before or beside the top. The
 clones of commits dd304b2 and 123905a built identical DEF files for both
 levels, and the clone of commit aec837e the same tile.
@@ -30,7 +30,8 @@ Tile
 ----
 
 At commits dd304b2, 123905a and aec837e the tile gave SIGNOFF PASS, with
-the same figures::
+the same timing, power and layout figures. Its mutant figures rose from
+28/30 and 16/20 at dd304b2 to 30/30 and 20/20 with the bench of 123905a::
 
     PASS  slack        30 of 30 items passed
     PASS  lvs          7 of 7 items passed
@@ -122,7 +123,9 @@ finished, at 12 jobs::
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS cpr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both runs gave the same figures.
+Both runs gave the same figures, apart from the RTL simulation time and
+the cell count of all levels (194,861), which only the levels check
+reports.
 
 ========================= ============ ============ ===============================================
 Figure                    dd304b2      aec837e      Note
