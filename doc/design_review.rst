@@ -168,10 +168,34 @@ Findings during design
        point. It ends with that tile's first window that has an inner or
        outer symbol.
      - low
-     - None yet. It needs a window of eight middle symbols in the first
-       cycle (probability 2^-8 for a tile), and larger windows make it
-       rarer still. A fix would hold back the tile's output flag until
-       its first coarse estimate exists.
+     - None yet. The integration notes give the words to ignore after a
+       reset, two at the reset window, where word 0 is affected with
+       probability 1.6e-5. The proposed fix holds ``sym_out_valid`` low
+       for every word that the hold value reaches, so the latency stays
+       35 cycles and the throughput 64 symbols a cycle apart from the
+       dropped words. Each tile gets a flag, cleared by reset and set by
+       its first valid window with a nonzero coarse sum, and at edge 16
+       marks its estimate as held when the coarse sum is zero and the
+       flag is clear. The mark travels with the estimate to edge 27 on
+       one new tile output. At edge 28 the top drops a word when any of
+       its eight estimates is held, or when tile 7's estimate of the
+       previous valid word was, because tile 0's fine window adds tile
+       7's vectors of that word. It clears the phase valid that it sends
+       to the tiles, so the SRAM reads and the unwrap are unchanged. The
+       cost is about 12 flip-flops and a few gates in each tile, one
+       flip-flop and a 9-input OR in the top, and one tile pin. The top
+       keeps its ports, but ``sym_out_valid`` no longer follows
+       ``sym_in_valid`` exactly after a reset (0.035 words are dropped on
+       average at ``WINDOW`` = 0 and 1.6e-5 at the reset window), so the
+       interface rules, the model and the testbench change with it. In
+       54,000 resets of the model (``model/reset_settling.py``) every
+       estimate that differs from a start with the correct coarse
+       estimate lies in a word that this rule drops. Marking the words on
+       a new port instead would leave the same decision to the demapper,
+       which already takes gaps in ``sym_out_valid``. Taking a neighbor's
+       coarse estimate would need it at edge 16, where it is formed, and
+       so add a stage. The fix changes the architecture and needs its own
+       review.
      - ``test_constant_phase_quarter_turn[0]``, kept as an expected
        failure and listed as open
    * - D2
