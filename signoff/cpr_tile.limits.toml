@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the core sized for 62% utilization, 107.7 x 55.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 5940

@@ -62,3 +62,8 @@ min = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 39
+
+# outline at RTL freeze: two rows of four tiles with 10 um channels around the spine, 490.4 x 260.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 127700

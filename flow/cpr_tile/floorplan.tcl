@@ -18,6 +18,11 @@ set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
+
+# Fit the core inside the outline frozen with the RTL, which the top's floorplan counts on
+lassign $frozen_outline frozen_width frozen_height
+set rows [expr {min($rows, int(floor(($frozen_height - 2 * $core_margin) / $row_height + 1e-6)))}]
+set sites [expr {min($sites, int(floor(($frozen_width - 2 * $core_margin) / $site_width + 1e-6)))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "stage: cpr_tile core %.2f x %.2f um for %.0f um2 of cells" \

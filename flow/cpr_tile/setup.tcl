@@ -5,6 +5,7 @@ set core_utilization 0.62
 set placement_growth 1.04
 set core_aspect 0.5
 set core_margin 1.08
+set frozen_outline {107.676 55.08}
 set site asap7sc7p5t
 
 # Pins

@@ -84,7 +84,7 @@ estimate_parasitics -placement
 free_scan_enable
 
 # Repair setup, then hold at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -31,6 +31,13 @@ set die_width [expr {2 * $die_margin_x + 3 * $tile_pitch + $tile_width}]
 set spine_height [expr {2 * ($sram_gap + $sram_height) + $center_channel}]
 set die_height [snap [expr {2 * ($die_margin_y + $tile_height) + $spine_height} + $row_height] $row_height]
 set die_width [snap $die_width $site_width]
+
+# Hold the die to the outline frozen with the RTL
+lassign $frozen_outline frozen_width frozen_height
+if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
+    error [format "floorplan: the die of %.2f x %.2f um outgrows the frozen outline of %.2f x %.2f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $site_width $row_height [expr {$die_width - $site_width}] [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

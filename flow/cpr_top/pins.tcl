@@ -6,8 +6,13 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set middle [expr {([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2.0}]
 
-# Symbols enter on the west edge and leave on the east edge, symbol 0 at the south
-place_pin_row [concat [port_bits sym_in_valid] [port_bits sym_in_data]] $symbol_pin_layer west $core_bottom $core_top
+# Symbols enter on the west edge and leave on the east edge, symbol 0 at the south. The input valid
+# stands between the south and north rows' symbols, because it enables the input registers of all
+# eight tiles and from the corner it missed setup on its way to the middle of the die.
+set symbols_in [port_bits sym_in_data]
+set half [expr {[llength $symbols_in] / 2}]
+place_pin_row [concat [lrange $symbols_in 0 [expr {$half - 1}]] [port_bits sym_in_valid] [lrange $symbols_in $half end]] \
+    $symbol_pin_layer west $core_bottom $core_top
 place_pin_row [concat [port_bits sym_out_valid] [port_bits sym_out_data]] $symbol_pin_layer east $core_bottom $core_top
 
 # Clock, reset and configuration on the north edge, over the middle of the spine

@@ -8,7 +8,7 @@ buffer_ports
 repair_design
 
 # Repair setup with ideal clocks
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement

@@ -7,7 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Route globally and repair on the global routes
 global_route -verbose -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

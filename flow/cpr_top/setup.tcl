@@ -4,6 +4,7 @@
 set tile_channel 10
 set die_margin_x 15.12
 set die_margin_y 1.08
+set frozen_outline {490.428 260.28}
 set sram_gap 2.16
 set center_channel 50
 set register_column 24
@@ -40,6 +41,9 @@ set sram_clock_lead 50
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_tap_tries 30
 set hold_margin 5
+
+# Repair setup past zero, since a repair to zero left the ports' paths within 4 ps of the clock
+set setup_margin 15
 
 # Fill, in every flavour in use, since each needs its own
 set fill_cells {}
