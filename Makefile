@@ -257,6 +257,14 @@ fourstate-top: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	python3 tests/reset/reset_unknown.py --top cpr_top --netlist $< --lower $(VERIF_DIR)/cpr_tile/final.v \
 	  --work $(VERIF_DIR)/reset_top
 
+# Delay buffer macro enables against the specification's rule, in every bench case, on the RTL and the routed netlists
+SRAM_CASES ?=
+sram-enables:
+	python3 tests/sram/sram_enables.py --work $(VERIF_DIR)/sram_rtl $(foreach case,$(SRAM_CASES),--case $(case))
+
+sram-enables-netlist: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
+	python3 tests/sram/sram_enables.py --netlist $< --lower $(VERIF_DIR)/cpr_tile/final.v --work $(VERIF_DIR)/sram_netlist
+
 fourstate:
 	@failed=""; \
 	for part in rtl tile top; do \

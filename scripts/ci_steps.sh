@@ -30,6 +30,10 @@ step model python3 -m pytest -q model
 step signoff-tile signoff run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_tile
 step signoff-top signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# Delay buffer macro enables in every bench case, and the two faults that the enable checker must catch
+step sram-enables make sram-enables
+step faults-top signoff run signoff/cpr_top.toml --only faults --out build/ci/faults_top
+
 # Tile through global placement, with the floorplan and scan check
 step flow make ci-flow
 

@@ -36,6 +36,8 @@ routed="TILE_ROUTED=build/cpr_tile/final.odb TOP_ROUTED=build/cpr_top/final.odb"
 step scan-tile make scan-tile $routed
 step scan-top make scan-top $routed
 step fourstate make fourstate $routed
+step sram-enables make sram-enables
+step sram-enables-netlist make sram-enables-netlist $routed
 step flat-timing make flat-timing $routed
 step stage-table make stage-table
 step clone-record make clone-record

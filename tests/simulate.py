@@ -35,14 +35,16 @@ def kit_models(netlists, folder):
     return write_kit_models(folder, tags)
 
 
-def run(label, top, files, work, gate, log_name="simulation.log", timeout=3600):
-    """Compile and run a testbench; returns the exit status and the log text."""
+def run(label, top, files, work, gate, log_name="simulation.log", timeout=3600, options=()):
+    """Compile and run a testbench; returns the exit status and the log text.
+
+    options are file-list lines passed as they are, such as plusargs."""
     command = os.environ.get("SIM_RUN")
     if not command:
         raise SystemExit(f"{label}: FAIL, SIM_RUN is not set (the Makefile sets it from tools/tools.mk)")
     work = Path(work).resolve()
-    file_list = work / f"{top}.f"
-    file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
+    file_list = work / f"{Path(log_name).stem}.f"
+    file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files) + "".join(f"{line}\n" for line in options))
     log = work / log_name
     arguments = shlex.split(command) + (["--gate"] if gate else []) + [top, str(file_list)]
     print(f"{label}: simulating {top} ({len(files)} files), log {log}", flush=True)
