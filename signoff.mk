@@ -5,7 +5,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # --record renews runs/signoff.csv, which the record check compares with
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-tile signoff-top project-checks handoff
+.PHONY: signoff signoff-tile signoff-top project-checks handoff release
 
 # Sign-off reads the final layouts and the tile's views; the top's levels check needs the tile's verdict first
 signoff-tile: $(cpr_tile_DIR)/final.gds views-tile
@@ -21,15 +21,20 @@ project-checks: TOP_ROUTED = $(cpr_top_DIR)/final.odb
 signoff:
 	scripts/signoff_steps.sh
 
-# Views that chip integration takes: tile LEF, GDS and Liberty; netlists, parasitics and constraints of both levels
+# From a clean checkout: make signoff with a record, the release bars at both levels and two more DRC draws
+release:
+	scripts/release_steps.sh
+
+# Views that chip integration takes: tile LEF, GDS and Liberty; netlists, parasitics and constraints of both levels.
+# The kit has one set of extraction rules, so one extraction gives the parasitics of every corner.
 handoff: $(cpr_tile_DIR)/final.gds $(cpr_top_DIR)/final.gds views-tile
 	$(MAKE) netlist-tile netlist-top TILE_ROUTED=$(cpr_tile_DIR)/final.odb TOP_ROUTED=$(cpr_top_DIR)/final.odb
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(TILE_VIEWS) $(TILE_LIBS) $(HANDOFF_DIR)/
+	cp $(TILE_VIEWS) $(TILE_LIBS) $(TILE_TYPICAL_LIB) $(HANDOFF_DIR)/
 	for level in cpr_tile cpr_top; do \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds; \
 	  cp $(VERIF_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $(VERIF_DIR)/$$level/final.spef $(HANDOFF_DIR)/$$level.spef; \
+	  for corner in SS TT FF; do cp $(VERIF_DIR)/$$level/final.spef $(HANDOFF_DIR)/$${level}_$$corner.spef; done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
 	done
 	@ls $(HANDOFF_DIR)

@@ -108,3 +108,16 @@ to_ns = "steady_end_ns"
 top = "cpr_tile_ports_tb"
 files = ["tests/ports/cpr_tile_ports_tb.sv"]
 plusargs = ["+links=loop", "+links=random"]
+
+# Hand-off views, committed for integration and held to the ones that make views-tile has just written
+[[rebuilt]]
+committed = "views/cpr_tile.lef"
+built = "build/cpr_tile/views/cpr_tile.lef"
+
+[[rebuilt]]
+committed = "views/cpr_tile_ss.lib"
+built = "build/cpr_tile/views/cpr_tile_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpr_tile_ff.lib"
+built = "build/cpr_tile/views/cpr_tile_ff.lib"

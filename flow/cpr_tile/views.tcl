@@ -32,7 +32,17 @@ if {$routed} {
 set views $::env(BUILD_DIR)/views
 file mkdir $views
 set tag [dict get {slow ss typical tt fast ff} $corner]
-write_timing_model -corner $corner $views/cpr_tile_$tag.lib
+set lib $views/cpr_tile_$tag.lib
+write_timing_model -corner $corner $lib
+
+# Head the view with the target that writes it, in place of the writer's own first comment
+set file [open $lib]
+set text [read $file]
+close $file
+regsub {^/\*[^\n]*\*/\n} $text {} text
+set file [open $lib w]
+puts -nonewline $file "/* cpr_tile timing view at the $corner corner, written by make views-tile from the $::env(VIEW_STAGE) layout */\n$text"
+close $file
 
 # Keep the exact shapes near the edge, where the top's wires reach the pins, and close the inside, which the
 # top leaves to the tile; grown shapes would merge over the pins
@@ -121,6 +131,10 @@ if {$corner eq "slow"} {
         incr count [llength [lsort -unique $rects]]
     }
     puts "stage: cpr_tile abstract: $count via cuts within 0.2 um of the edge listed as obstructions"
+
+    # Head the abstract with the target that writes it
+    if {[string match "#*" [lindex $text 0]]} { set text [lrange $text 1 end] }
+    set text [linsert $text 0 "# cpr_tile abstract, written by make views-tile from the $::env(VIEW_STAGE) layout"]
 
     # Allow the mirrored and turned copies of the north row, which the abstract does not declare
     set file [open $lef w]
