@@ -29,6 +29,10 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 16  cpr_top  123905a sign-off, stopped in DRC           --       --    --    0        --     --    signoff_3.rst
 17  cpr_tile aec837e sign-off: PASS                     +18.3    0     +2.4  0        0      63.5% signoff_3.rst
 18  cpr_top  aec837e sign-off: PASS                     +3.1     0     +12.7 0        0      51.8% signoff_3.rst
+19  cpr_tile a053d8a sign-off: PASS                     +18.3    0     +2.4  0        0      63.5% closure_4.rst
+20  cpr_top  a053d8a sign-off: PASS                     +34.4    0     +12.5 0        0      52.0% closure_4.rst
+21  cpr_tile a053d8a release: PASS                      +18.3    0     +2.4  0        0      63.5% release_1_0.rst
+22  cpr_top  a053d8a release: PASS                      +34.4    0     +12.5 0        0      52.0% release_1_0.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -50,3 +54,14 @@ die's 1,350 windows. Row 18 is the second run of that commit: the first
 started beside the tile's own run and failed only the levels check, since
 the tile's GDS had not yet been judged. The tile's stage table passes on the layout of rows
 13, 15 and 17 (spread 141.8 ps).
+
+Rows 19 and 20 are the closing runs of the frozen outline, ``make signoff``
+with a record in a fresh clone of commit a053d8a, the tile first. The
+tile's layout is that of rows 13 to 17. The top's gained its setup margin
+from a repair to 15 ps and the input valid pin's move to the middle of
+the west edge (``runs/closure_4.rst``). A top rebuilt from commit dd304b2
+for comparison repeated row 14's slack exactly (+15.3 ps).
+
+Rows 21 and 22 are ``signoff run --release`` on the same builds as rows
+19 and 20, release 1.0, with two more DRC draws of each level
+(``runs/release_1_0.rst``).

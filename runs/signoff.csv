@@ -21,16 +21,16 @@ cpr_top,bench_latency_cycles,35
 cpr_top,bench_steady_end_ns,301.371
 cpr_top,bench_steady_start_ns,39.116
 cpr_top,bench_symbols_per_cycle,64
-cpr_top,cell_area_um2,5794.73
+cpr_top,cell_area_um2,6016.26
 cpr_top,core_area_um2,127356
 cpr_top,die_area_um2,127649
 cpr_top,excepted_endpoints,4
 cpr_top,exceptions,6
-cpr_top,hold_slack_ns,0.012723
+cpr_top,hold_slack_ns,0.012479
 cpr_top,max_delays_ns,0.889
 cpr_top,period_ns,0.889
-cpr_top,power_mw,261.767
-cpr_top,setup_slack_ns,0.003131
+cpr_top,power_mw,262.995
+cpr_top,setup_slack_ns,0.034443
 cpr_top,synth_cells,15666
 cpr_top,timed_endpoints,41208
-cpr_top,wire_length_um,1.13248e+06
+cpr_top,wire_length_um,1.12055e+06
