@@ -220,9 +220,9 @@ steady part of the sustained workload of the testbench, at TT.
 =============================== ================= =================
 Figure (TT, sustained workload) cpr_tile          cpr_top
 =============================== ================= =================
-Static drop                     0.34%        1.64%
+Static drop                     0.34%             1.64%
 Share of the 3%                 1.0%              2.0%
-Power                           18.98 mW     263.0 mW
+Power                           18.98 mW          263.0 mW
 =============================== ================= =================
 
 Of the block's power, 201.9 mW is drawn by the tiles and SRAMs. The
