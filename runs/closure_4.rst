@@ -14,9 +14,9 @@ The ten worst setup endpoints of the top's own sign-off timing at SS
 (functional mode, against the tile's views) were read from
 ``timing/func/SS`` of a ``signoff run --only slack`` on a rebuild of
 aec837e, which gave the same figures as the landed run (+3.131 ps setup,
-+12.7 ps hold). Nine of the ten are one path class: ``cfg_in_data`` to the
-configuration response registers ``u_config.cfg_out_data``. The other is
-``sym_in_valid`` to the input clock gates of tiles 5 and 4. None touches an
++12.7 ps hold). Eight of the ten are one path class: ``cfg_in_data`` to
+the configuration response registers ``u_config.cfg_out_data``. The other
+two are ``sym_in_valid`` to the input clock gates of tiles 5 and 4. None touches an
 SRAM, so the macros' typical-only view and its 10% derate play no part.
 Every time below is in ps. The reference is the late arrival at the port
 register that the input budget counts from, the budget is the
