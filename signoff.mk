@@ -21,7 +21,8 @@ project-checks: TOP_ROUTED = $(cpr_top_DIR)/final.odb
 signoff:
 	scripts/signoff_steps.sh
 
-# From a clean checkout: make signoff with a record, the release bars at both levels and two more DRC draws
+# From a fresh clone of the commit that holds the record: make signoff without a record, the release bars at the
+# released levels and two more DRC draws. It refuses a checkout with uncommitted changes.
 release:
 	scripts/release_steps.sh
 

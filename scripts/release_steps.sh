@@ -5,9 +5,18 @@ cd "$(dirname "$0")/.."
 
 jobs=${RELEASE_JOBS:-12}
 seeds=${RELEASE_DRC_SEEDS:-"2 3"}
+levels=${RELEASE_LEVELS:-"cpr_tile_eco1 cpr_top_eco1"}
 passed=0
 failed=0
 failures=()
+
+# The release bars compare with the committed record, so the checkout must hold nothing else
+if [ -n "$(git status --porcelain --untracked-files=normal -- . ':!build')" ]; then
+    echo "release: the checkout has uncommitted changes; release from a fresh clone of the commit that holds runs/signoff.csv"
+    git status --short -- . ':!build' | head -20
+    exit 1
+fi
+echo "release: commit $(git rev-parse --short HEAD), levels $levels"
 mkdir -p build/release
 
 step() {
@@ -26,18 +35,27 @@ step() {
     fi
 }
 
-# Build, sign off and check both levels, recording the figures that the release bars compare with
-step signoff make signoff SIGNOFF_FLAGS="--record -j $jobs"
+# Build, sign off and check every level against the committed record, which this run never rewrites
+step signoff make signoff SIGNOFF_FLAGS="-j $jobs"
 
-# The release bars at each level, the tile first since the top's levels check needs its verdict
-step release-tile signoff run signoff/cpr_tile.toml --release -j "$jobs" --out build/release/cpr_tile
-step release-top signoff run signoff/cpr_top.toml --release -j "$jobs" --out build/release/cpr_top
+# The release bars at each released level, the tile first since the top's levels check needs its verdict
+for level in $levels; do
+    step "release-$level" signoff run "signoff/$level.toml" --release -j "$jobs" --out "build/release/$level"
+done
 
 # Further draws of the DRC windows on the same layouts
 for seed in $seeds; do
-    step "drc-tile-$seed" signoff run signoff/cpr_tile.toml --only drc --seed "$seed" -j "$jobs" --out "build/release/drc_tile_$seed"
-    step "drc-top-$seed" signoff run signoff/cpr_top.toml --only drc --seed "$seed" -j "$jobs" --out "build/release/drc_top_$seed"
+    for level in $levels; do
+        step "drc-$level-$seed" signoff run "signoff/$level.toml" --only drc --seed "$seed" -j "$jobs" --out "build/release/drc_${level}_$seed"
+    done
 done
+
+# The record must be the committed one
+if ! git diff --quiet -- runs/signoff.csv; then
+    echo "release: runs/signoff.csv differs from the committed record"
+    failed=$((failed + 1))
+    failures+=("record")
+fi
 
 for name in "${failures[@]}"; do
     echo "release: failed: $name"
