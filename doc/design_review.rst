@@ -168,36 +168,17 @@ Findings during design
        point. It ends with that tile's first window that has an inner or
        outer symbol.
      - low
-     - None yet. The integration notes give the words to ignore after a
-       reset, two at the reset window, where word 0 is affected with
-       probability 1.6e-5. The proposed fix holds ``sym_out_valid`` low
-       for every word that the hold value reaches, so the latency stays
-       35 cycles and the throughput 64 symbols a cycle apart from the
-       dropped words. Each tile gets a flag, cleared by reset and set by
-       its first valid window with a nonzero coarse sum, and at edge 16
-       marks its estimate as held when the coarse sum is zero and the
-       flag is clear. The mark travels with the estimate to edge 27 on
-       one new tile output. At edge 28 the top drops a word when any of
-       its eight estimates is held, or when tile 7's estimate of the
-       previous valid word was, because tile 0's fine window adds tile
-       7's vectors of that word. It clears the phase valid that it sends
-       to the tiles, so the SRAM reads and the unwrap are unchanged. The
-       cost is about 12 flip-flops and a few gates in each tile, one
-       flip-flop and a 9-input OR in the top, and one tile pin. The top
-       keeps its ports, but ``sym_out_valid`` no longer follows
-       ``sym_in_valid`` exactly after a reset (0.035 words are dropped on
-       average at ``WINDOW`` = 0 and 1.6e-5 at the reset window), so the
-       interface rules, the model and the testbench change with it. In
-       54,000 resets of the model (``model/reset_settling.py``) every
-       estimate that differs from a start with the correct coarse
-       estimate lies in a word that this rule drops. Marking the words on
-       a new port instead would leave the same decision to the demapper,
-       which already takes gaps in ``sym_out_valid``. Taking a neighbor's
-       coarse estimate would need it at edge 16, where it is formed, and
-       so add a stage. The fix changes the architecture and needs its own
-       review.
-     - ``test_constant_phase_quarter_turn[0]``, kept as an expected
-       failure and listed as open
+     - Release 1.0 keeps it, and the integration notes give the words to
+       ignore after a reset. ECO 1 (release 1.1) closes it: each tile
+       marks a held estimate on a new output, and the top sends every
+       word that such an estimate reaches as zeros, with
+       ``sym_out_valid`` unchanged. Dropping the words, as first proposed
+       here, was replaced after finding E4 below. The rule is in the
+       specification's section on held coarse estimates, and the ECO
+       plan's review is the next section.
+     - ``test_constant_phase_quarter_turn[0]``, an expected failure on
+       release 1.0's model, passing on ECO 1's; the ECO's bench case
+       ``held``
    * - D2
      - The rotator's sine and cosine have a scale of 127 and its result is
        divided by 128, so the output has a gain of 127/128 (-0.07 dB):
@@ -206,3 +187,103 @@ Findings during design
      - None. The demapper's thresholds absorb it, and the integration
        notes state it.
      - ``test_rotation_rounding_and_saturation``
+
+ECO 1 plan review
+-----------------
+
+The plan of ECO 1 was first reviewed with the fix that the D1 row
+proposed, which drops the affected words (E1 to E4). The final plan, which
+zeroes them, was reviewed again by working cases through the
+specification and the plan alone (E5 to E9). No finding changed the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The tiles register their marks at edge 27 with the estimate. A
+       single top flip-flop that samples the OR of the marks at edge 29
+       sees the next word's marks, so word 0 (tile 3 held, its estimate
+       19 against 68 at 24 degrees) leaves uncorrected and every action
+       lands one word early.
+     - medium
+     - The top registers the OR of the eight marks and of tile 7's mark
+       of the last cycle at edge 28 and carries it with the word to the
+       collectors at edge 34.
+     - bench case ``held``, words 0 to 2 back to back with one tile held
+       in word 0 only
+   * - E2
+     - The term for tile 7's mark of the previous word also acts when
+       tile 0's window took nothing from tile 7 (``WINDOW`` 0, or the
+       first word after a gap), so a good word is zeroed. At ``WINDOW`` 0
+       this is about 2^-8 of the second words after a reset.
+     - low
+     - The top takes tile 7's mark at every edge, so a gap or a reset
+       leaves the term 0. At ``WINDOW`` 0 it over-marks, and the
+       specification and integration notes state the rate.
+     - model tests of the rule; bench case ``held`` at ``WINDOW`` 0 with
+       tile 7 held in word 0, and with a gap after it
+   * - E3
+     - The stage table maps every tile register to a stage by name and
+       stops on a register in no stage, so new mark registers fail a
+       hand-off deliverable.
+     - low
+     - ``scripts/stage_table.tcl`` maps ``hold_loaded`` to edge 16 and
+       ``mark_line[S]`` to edge S.
+     - the stage table of the routed ECO tile
+   * - E4
+     - Dropping a word leaves ``sym_out_valid`` different in the X and Y
+       blocks for the same input, since each drops by its own data, so
+       the demapper's two streams lose word alignment after a reset.
+     - medium
+     - ``sym_out_valid`` stays a copy of ``sym_in_valid`` and the
+       affected words leave as zeros.
+     - the bench's check, in every case, that ``sym_out_valid`` equals
+       the accepted ``sym_in_valid`` 35 cycles earlier
+   * - E5
+     - A term added to a collector's load enable that holds the
+       collector's data would send, for word 0 after a reset, the word
+       that the collector took before the reset, with ``sym_out_valid``
+       high.
+     - medium
+     - None needed in the design: the per-lane load flag selects zeros
+       at the output register, as after a reset, and the saturation flag
+       is collected apart from it. The specification now says so.
+     - bench case ``held``: a zeroed word right after a reset, and a
+       saturating lane in a zeroed word with a ``STATUS`` read
+   * - E6
+     - A bench written from the released documents expects a held word
+       to be rotated, and has no definition of the mark or its port.
+     - medium
+     - The specification and the interface carry the rule, the held
+       definition, ``est_out_mark`` and the ``STATUS`` outcome before
+       the bench was written.
+     - the ECO's bench, written from them
+   * - E7
+     - One mark net feeding all 64 per-lane load flags exceeds the fanout
+       limit of 24.
+     - low
+     - One gate for each distinct load net of the collectors (12 in the
+       released layout), fed by one buffer in each quarter of the die.
+     - sign-off's electrical check of the ECO top
+   * - E8
+     - No case tests the second term at a gap or at a ``WINDOW`` commit:
+       a top register that kept the last valid mark would pass.
+     - low
+     - Cases for a gap after a word with tile 7 held, and for commits
+       from 3 to 0 and from 0 to 3 between such a word and the next.
+     - bench case ``held``
+   * - E9
+     - The plan gave 18 degrees as the phase beyond which a held decision
+       is wrong. The decision boundary lies 186 units of ``4*phi`` from
+       each offset, 16.3 degrees: at 16.9 degrees a middle lane reads
+       518 against a coarse estimate of 0 and takes the wrong sign.
+     - low
+     - The specification gives 16.3 degrees, and the bench cases use
+       carrier phases of 24 and 30 degrees.
+     - bench case ``held``

@@ -42,6 +42,12 @@ the cycle after edge ``e + 34``, so a consumer samples them at edge
 ``sym_in_valid`` exactly 35 cycles later, gaps included, except for words
 lost to a reset. While ``sym_out_valid`` is low, ``sym_out_data`` is 0.
 
+From release 1.1, a word whose estimate rests on a held coarse estimate
+leaves with ``sym_out_valid`` high and all 64 symbols at 0. The
+specification's section on held coarse estimates gives the rule. Such
+words occur only in the first cycles after a reset, and release 1.0 sends
+them rotated against a coarse estimate of 0.
+
 A gap of one or more cycles in ``sym_in_valid`` ends the estimation
 window: the last tile before the gap and the first tile after it see no
 neighbor across it.
@@ -110,7 +116,8 @@ Where two requests meet on one register or resource, the outcome is fixed:
 * A write to a staged register does not change the active set or any
   symbol until the next commit.
 * ``STATUS`` bit 0 is set at the edge where the output port register takes
-  a word in which any symbol saturated. A write of 1 to bit 0 clears it at
+  a word in which the rotation of any symbol saturated, also when the word
+  leaves as zeros because its estimate was held. A write of 1 to bit 0 clears it at
   the edge that accepts the data word. When a set and a clear meet at one
   edge, the set wins.
 * A response that is not taken holds ``cfg_out`` and keeps ``cfg_in_ready``
@@ -163,6 +170,7 @@ cfg_offset            in    10    spine active OFFSET of this input cycle
 cfg_window            in    2     spine active WINDOW of this input cycle
 est_out_valid         out   1     spine tile estimate, driven after edge 27
 est_out_data          out   8     spine theta
+est_out_mark          out   1     spine held mark of the estimate (release 1.1)
 phase_in_valid        in    1     spine unwrapped phase, sampled at edge 30
 phase_in_data         in    10    spine P
 sym_dly_data          in    128   spine delayed symbols, sampled at edge 31
@@ -184,7 +192,10 @@ nbr_next_fine_in      in    1+22  east  next tile's first-k fine sum, sampled at
 In the table, 1+22 means a ``_valid`` port and a ``_data[21:0]`` port.
 The data holds the x component in bits 10:0 and the y component in bits
 21:11, both two's complement, and is 0 while its valid bit is low.
-``sym_out_sat`` is 0 while ``sym_out_valid`` is low. ``est_out_data`` has no
+``sym_out_sat`` is 0 while ``sym_out_valid`` is low. ``est_out_mark`` is
+the tile's held mark for the word whose estimate ``est_out_valid`` offers:
+it is 0 whenever ``est_out_valid`` is low and from the reset edge on, and
+the top reads it with the estimate at edge 28. ``est_out_data`` has no
 reset value and is unknown until the first estimate. It then holds the last
 estimate while ``est_out_valid`` is low, except at a reset edge, where it
 takes the estimate of the word that the reset drops. The top reads
