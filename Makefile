@@ -183,6 +183,7 @@ checks-top: $(cpr_top_DIR)/place.odb
 STAGE_DIR ?= $(BUILD)/stage
 STAGE_PARASITICS ?= $(BUILD)/signoff/cpr_tile/parasitics/SS.spef
 STAGE_RECORD ?= runs/stage_table.rst
+STAGE_DATABASE ?= $(cpr_tile_DIR)/final.odb
 CLONE_RECORD ?= runs/clone_record.rst
 STAGE_SDC ?= constraints/cpr_tile.func.sdc
 TILE_RECORD_ENV = SDC_FILE=$(STAGE_SDC) MACRO_LEF_FILES= MACRO_LIB_FILES=
@@ -193,21 +194,26 @@ stage-table clone-record: PNR_THREADS = 4
 stage-table:
 	@mkdir -p $(STAGE_DIR)
 	@status=0; \
-	$(TILE_RECORD_ENV) STAGE_DATABASE=$(cpr_tile_DIR)/final.odb STAGE_PARASITICS=$(STAGE_PARASITICS) \
+	$(TILE_RECORD_ENV) STAGE_DATABASE=$(STAGE_DATABASE) STAGE_PARASITICS=$(STAGE_PARASITICS) \
 	  STAGE_TABLE=$(STAGE_DIR)/stage_table.tsv STAGE_PATHS=$(STAGE_DIR)/stage_paths.txt \
 	  $(PNR_RUN) scripts/stage_table.tcl 2>&1 | tee $(STAGE_DIR)/stage_table.log | grep --line-buffered "^stage-table:" \
 	  || { grep -q "^stage-table: \(PASS\|FAIL\)" $(STAGE_DIR)/stage_table.log || tail -5 $(STAGE_DIR)/stage_table.log; status=1; }; \
 	python3 scripts/stage_table.py $(STAGE_DIR)/stage_table.tsv -o $(STAGE_RECORD) || status=1; \
 	exit $$status
 
+CLONE_PLACE_DATABASE ?= $(cpr_tile_DIR)/place.odb
+CLONE_PLACE_NETLIST ?= $(cpr_tile_DIR)/synth.v
+CLONE_FINAL_DATABASE ?= $(cpr_tile_DIR)/final.odb
+CLONE_FINAL_NETLIST ?= $(cpr_tile_DIR)/synth.v
+
 clone-record:
 	@mkdir -p $(STAGE_DIR)
-	$(TILE_RECORD_ENV) CLONE_STAGE=place CLONE_DATABASE=$(cpr_tile_DIR)/place.odb CLONE_PARASITICS=placement \
-	  CLONE_NETLIST=$(cpr_tile_DIR)/synth.v CLONE_TABLE=$(STAGE_DIR)/clone_place.tsv \
+	$(TILE_RECORD_ENV) CLONE_STAGE=place CLONE_DATABASE=$(CLONE_PLACE_DATABASE) CLONE_PARASITICS=placement \
+	  CLONE_NETLIST=$(CLONE_PLACE_NETLIST) CLONE_TABLE=$(STAGE_DIR)/clone_place.tsv \
 	  $(PNR_RUN) scripts/clone_record.tcl 2>&1 | tee $(STAGE_DIR)/clone_place.log | grep --line-buffered "^clone-record:" \
 	  || { tail -5 $(STAGE_DIR)/clone_place.log; exit 1; }
-	$(TILE_RECORD_ENV) CLONE_STAGE=final CLONE_DATABASE=$(cpr_tile_DIR)/final.odb CLONE_PARASITICS=$(STAGE_PARASITICS) \
-	  CLONE_NETLIST=$(cpr_tile_DIR)/synth.v CLONE_TABLE=$(STAGE_DIR)/clone_final.tsv \
+	$(TILE_RECORD_ENV) CLONE_STAGE=final CLONE_DATABASE=$(CLONE_FINAL_DATABASE) CLONE_PARASITICS=$(STAGE_PARASITICS) \
+	  CLONE_NETLIST=$(CLONE_FINAL_NETLIST) CLONE_TABLE=$(STAGE_DIR)/clone_final.tsv \
 	  $(PNR_RUN) scripts/clone_record.tcl 2>&1 | tee $(STAGE_DIR)/clone_final.log | grep --line-buffered "^clone-record:" \
 	  || { tail -5 $(STAGE_DIR)/clone_final.log; exit 1; }
 	python3 scripts/clone_record.py $(STAGE_DIR)/clone_place.tsv $(STAGE_DIR)/clone_final.tsv -o $(CLONE_RECORD)
@@ -314,3 +320,4 @@ clock-report: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	@echo "clock-report: PASS, record $(CLOCK_RECORD)"
 
 include signoff.mk
+include eco1.mk

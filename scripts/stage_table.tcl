@@ -87,6 +87,8 @@ set register_edges {
 
     hold_gate.u_cell                           16
     coarse_hold                                16
+    hold_loaded                                16
+    mark_line[S]                               S
     coarse_pipe[S].coarse_held                 S
     est_out_data                               27
 

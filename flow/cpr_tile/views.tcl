@@ -1,6 +1,7 @@
 # Tile views for the top, one corner a session
 
 set corner $::env(VIEW_CORNER)
+set view_target [expr {[info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "views-tile"}]
 read_views [list $corner]
 read_db $::env(BUILD_DIR)/$::env(VIEW_STAGE).odb
 
@@ -41,7 +42,7 @@ set text [read $file]
 close $file
 regsub {^/\*[^\n]*\*/\n} $text {} text
 set file [open $lib w]
-puts -nonewline $file "/* cpr_tile timing view at the $corner corner, written by make views-tile from the $::env(VIEW_STAGE) layout */\n$text"
+puts -nonewline $file "/* cpr_tile timing view at the $corner corner, written by make $view_target from the $::env(VIEW_STAGE) layout */\n$text"
 close $file
 
 # Keep the exact shapes near the edge, where the top's wires reach the pins, and close the inside, which the
@@ -134,7 +135,7 @@ if {$corner eq "slow"} {
 
     # Head the abstract with the target that writes it
     if {[string match "#*" [lindex $text 0]]} { set text [lrange $text 1 end] }
-    set text [linsert $text 0 "# cpr_tile abstract, written by make views-tile from the $::env(VIEW_STAGE) layout"]
+    set text [linsert $text 0 "# cpr_tile abstract, written by make $view_target from the $::env(VIEW_STAGE) layout"]
 
     # Allow the mirrored and turned copies of the north row, which the abstract does not declare
     set file [open $lef w]
