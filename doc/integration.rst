@@ -13,10 +13,10 @@ pipeline and the floorplan in :doc:`the specification <specification>`.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. Every view is
-built from commit a053d8a, release 1.0, and the layouts were signed off
-in runs 19 to 22 of the run table (``runs/runs.rst``, recorded in
-``runs/release_1_0.rst``). The layout, timing and power figures on this
+``make handoff`` writes the views of release 1.0 into ``build/handoff/``.
+Release 1.0 is commit 51a11c7, whose design files are those of commit
+a053d8a, and its layouts were signed off in runs 19 to 24 of the run
+table (``runs/runs.rst``, recorded in ``runs/release_1_0.rst``). The layout, timing and power figures on this
 page come from those
 runs and from the project's checks on the same layouts.
 

@@ -1,14 +1,69 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit a053d8a: the block of the closing runs
+Release 1.0 is commit 51a11c7: the block of the closing runs
 (``runs/closure_4.rst``), with the tile's hand-off views committed in
-``views/``. The commits after it change only records and documents.
+``views/`` and the closing runs' record in ``runs/signoff.csv``. Its
+design files are those of commit a053d8a, which was first named as the
+release. ``git diff --stat a053d8a 51a11c7`` lists only records and
+documents::
 
-Commands
---------
+    README.rst                  | 117 ++++++----
+    doc/integration.rst         | 523 ++++++++++++++++++++++++++++++++++++++------
+    doc/specification.rst       |  36 ++-
+    runs/clock_arrival.rst      |  78 +++----
+    runs/clone_record.rst       |   6 +-
+    runs/closure_4.rst          | 233 ++++++++++++++++++++
+    runs/cpr_top_congestion.png | Bin 298876 -> 297771 bytes
+    runs/cpr_top_layout.png     | Bin 134487 -> 134818 bytes
+    runs/flat_timing.rst        |  48 ++--
+    runs/release_1_0.rst        | 127 +++++++++++
+    runs/runs.rst               |  15 ++
+    runs/signoff.csv            |  10 +-
+    runs/stage_table.rst        |   6 +-
+    tools/README.rst            |   3 +-
+    14 files changed, 1009 insertions(+), 193 deletions(-)
 
-In a fresh clone of a053d8a, with ``build`` a link to an empty folder::
+A clean checkout of a053d8a does not pass: its top fails sign-off's
+record check, with a setup slack of 34.4 ps against a recorded 3.1 ps and
+a cell area of 6,016.3 um2 against 5,794.7. The ``runs/signoff.csv`` of
+that commit still held the figures of commit aec837e, because the record
+of the closing runs landed one commit later, in 238a5ec. The release runs
+below passed only because they compared with the file that ``--record``
+had just written in the same clone. The release procedure has changed
+since: the closing run's record is committed first, and the release run
+(``make release``) starts from a fresh clone of that commit, writes no
+record and refuses a checkout with changes (README, building and testing).
+
+Fresh clone of 51a11c7
+----------------------
+
+``make signoff SIGNOFF_FLAGS="-j 10"`` ran once in a fresh clone of
+51a11c7 with ``build`` a link to an empty folder, without ``--record``.
+All 14 steps passed in 73 minutes (rows 23 and 24 of ``runs/runs.rst``)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cpr_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    14 passed, 0 failed
+
+Every figure repeated those of the closing runs: setup +18.3 and +34.4 ps
+at SS, hold +2.4 and +12.5 ps at FF, static drop 0.34% and 1.64%, power
+18.98 and 262.99 mW, die areas 5,931 and 127,649 um2. The project's checks
+(scan shift, four-state reset, macro enables on the RTL and the netlists,
+flat timing, the stage table with a spread of 141.8 ps, the cloning
+record, the floorplan checks and the hand-off views) passed on the same
+layouts. The lock check was not applicable because the clone had no
+lock beside it. The lock of the project now also holds the limits of
+ECO 1's levels, which 51a11c7 predates. The release bars
+(``signoff run --release``) were not run again on this clone.
+
+Closing and release runs of a053d8a
+-----------------------------------
+
+The closing and release runs of a053d8a, in a fresh clone with ``build``
+a link to an empty folder::
 
     make signoff SIGNOFF_FLAGS="--record -j 12"
     make clock-report TILE_ROUTED=build/cpr_tile/final.odb TOP_ROUTED=build/cpr_top/final.odb
@@ -19,11 +74,12 @@ In a fresh clone of a053d8a, with ``build`` a link to an empty folder::
     signoff run signoff/cpr_top.toml --only drc --seed 2 -j 14 --out build/release/drc_top_2
     signoff run signoff/cpr_top.toml --only drc --seed 3 -j 14 --out build/release/drc_top_3
 
-``make release`` runs the same sequence but the clock report, one step
-after another. Here the tile's two DRC draws ran beside the top's release
-run, and the clock report beside the tile's. The release runs compare
-their figures with the ``runs/signoff.csv`` that the first command wrote,
-which landed unchanged.
+The ``make release`` of that commit ran the same sequence but the clock
+report, one step after another, and wrote the record itself. Here the
+tile's two DRC draws ran beside the top's release run, and the clock
+report beside the tile's. The release runs compared their figures with
+the ``runs/signoff.csv`` that the first command wrote, which landed one
+commit later.
 
 Verdicts
 --------

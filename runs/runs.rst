@@ -33,6 +33,8 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 20  cpr_top  a053d8a sign-off: PASS                     +34.4    0     +12.5 0        0      52.0% closure_4.rst
 21  cpr_tile a053d8a release: PASS                      +18.3    0     +2.4  0        0      63.5% release_1_0.rst
 22  cpr_top  a053d8a release: PASS                      +34.4    0     +12.5 0        0      52.0% release_1_0.rst
+23  cpr_tile 51a11c7 sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% release_1_0.rst
+24  cpr_top  51a11c7 sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% release_1_0.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -63,5 +65,10 @@ the west edge (``runs/closure_4.rst``). A top rebuilt from commit dd304b2
 for comparison repeated row 14's slack exactly (+15.3 ps).
 
 Rows 21 and 22 are ``signoff run --release`` on the same builds as rows
-19 and 20, release 1.0, with two more DRC draws of each level
-(``runs/release_1_0.rst``).
+19 and 20, with two more DRC draws of each level
+(``runs/release_1_0.rst``). They compared with a record that the same
+clone had just written, and a clean checkout of a053d8a fails the top's
+record check. Rows 23 and 24 are ``make signoff`` without a record in a
+fresh clone of commit 51a11c7, release 1.0, whose design files are those
+of a053d8a and whose ``runs/signoff.csv`` holds the record of rows 19 and
+20. Their record checks compared with that committed file and passed.
