@@ -54,7 +54,9 @@
       "+case=empty +cases=build/eco1/src/tests/cases",
       "+case=noise +no_saturation +cases=build/eco1/src/tests/cases",
       "+case=extremes +cases=build/eco1/src/tests/cases",
-      "+case=mixed +cases=build/eco1/src/tests/cases"
+      "+case=mixed +cases=build/eco1/src/tests/cases",
+      "+case=held +cases=build/eco1/src/tests/cases",
+      "+case=wrap +cases=build/eco1/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },
