@@ -137,7 +137,7 @@ scan-top-eco1: eco1-netlists
 fourstate-eco1: eco1-netlists
 	@failed=""; \
 	for top in cpr_tile cpr_top; do \
-	  python3 $(ECO1_TESTS)/reset/reset_unknown.py --top $$top --rtl designs/$$top.json --work $(ECO1_VERIF_DIR)/reset_rtl_$$top \
+	  python3 $(ECO1_TESTS)/reset/reset_unknown.py --top $$top --rtl designs/$${top}_eco1.json --work $(ECO1_VERIF_DIR)/reset_rtl_$$top \
 	    || failed="$$failed $$top-rtl"; \
 	done; \
 	python3 $(ECO1_TESTS)/reset/reset_unknown.py --top cpr_tile --netlist $(ECO1_TILE_NETLIST) --work $(ECO1_VERIF_DIR)/reset_tile \
@@ -148,10 +148,10 @@ fourstate-eco1: eco1-netlists
 	echo "fourstate: PASS on the ECO's RTL and both ECO netlists"
 
 sram-enables-eco1: $(ECO1_DIR)/applied
-	python3 $(ECO1_TESTS)/sram/sram_enables.py --work $(ECO1_VERIF_DIR)/sram_rtl
+	python3 $(ECO1_TESTS)/sram/sram_enables.py --design $(TOP_ECO1_JSON) --work $(ECO1_VERIF_DIR)/sram_rtl
 
 sram-enables-netlist-eco1: eco1-netlists
-	python3 $(ECO1_TESTS)/sram/sram_enables.py --netlist $(ECO1_TOP_NETLIST) --lower $(ECO1_TILE_NETLIST) \
+	python3 $(ECO1_TESTS)/sram/sram_enables.py --design $(TOP_ECO1_JSON) --netlist $(ECO1_TOP_NETLIST) --lower $(ECO1_TILE_NETLIST) \
 	  --work $(ECO1_VERIF_DIR)/sram_netlist
 
 flat-timing-eco1: eco1-netlists
@@ -205,3 +205,16 @@ early-tile-eco1: $(TILE_ECO1_DIR)/synth.v
 
 early-top-eco1: $(TOP_ECO1_DIR)/synth.v
 	signoff run signoff/cpr_top_eco1.toml --early $(TOP_ECO1_DIR)/synth.v
+
+# Pictures of the changed areas, the ECO's cells and the nets on their pins highlighted
+.PHONY: pictures-eco1
+runs/cpr_tile_eco1_change.png: PICTURE_LEFS = $(LEF_FILES)
+runs/cpr_tile_eco1_change.png: PICTURE_MARGIN = 4
+runs/cpr_top_eco1_change.png: PICTURE_LEFS = $(LEF_FILES) $(SRAM_LEF) $(TILE_ECO1_VIEWS)
+runs/cpr_top_eco1_change.png: PICTURE_MARGIN =
+runs/cpr_%_eco1_change.png: $(BUILD)/cpr_%_eco1/final.def scripts/layout_picture.tcl
+	PICTURE_LEVEL=cpr_$*_eco1 PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_CONGESTION=0 PICTURE_CELLS=$(BUILD)/cpr_$*_eco1/reports/eco1_cells.tsv PICTURE_MARGIN=$(PICTURE_MARGIN) \
+	$(PICTURE_RUN) 2>&1 | grep "^picture:"
+
+pictures-eco1: runs/cpr_tile_eco1_change.png runs/cpr_top_eco1_change.png

@@ -60,7 +60,7 @@ set none_low [eco_net eco_mark_terms]
 eco_cell eco_mark_terms_gate NOR3x1_ASAP7_75t_$eco_tag [list A $reset_copy B $valid_low C $sum_nonzero Y $none_low] $zero_place
 set mark_next [eco_net eco_mark_next_16]
 eco_cell eco_mark_gate AND2x2_ASAP7_75t_$eco_tag [list A $none_low B $loaded_low Y $mark_next] $zero_place
-set flops [list [eco_flop {mark_line[16]$_SDFF_PP0_} $eco_flop_cell $mark_next {estimate_valid*} $zero_place]]
+set flops [list [eco_flop {mark_line[16]$_SDFF_PP0_} $eco_flop_cell $mark_next ungated $zero_place]]
 
 # Shift the mark with the valid line to edge 27, cleared in reset: D = reset_n & mark_line[s-1]
 set pin_place [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 2.0}]]
@@ -69,7 +69,7 @@ for {set stage 17} {$stage <= 27} {incr stage} {
     set previous_low [[[lindex $flops end] findITerm QN] getNet]
     set next [eco_net eco_mark_next_$stage]
     eco_cell eco_mark_shift_$stage NOR2x1_ASAP7_75t_$eco_tag [list A $reset_copy B $previous_low Y $next] $place
-    lappend flops [eco_flop "mark_line\[$stage\]\$_SDFF_PP0_" $eco_flop_cell $next {estimate_valid*} $place]
+    lappend flops [eco_flop "mark_line\[$stage\]\$_SDFF_PP0_" $eco_flop_cell $next ungated $place]
 }
 
 # Drive the port from edge 27's flip-flop through an inverter and a port buffer, and hold the port net
@@ -81,14 +81,25 @@ $mark_net setDoNotTouch 1
 # Chain each new flip-flop into the chain of its nearest neighbour
 eco_scan_insert_each [concat [list $loaded] $flops]
 
+# Read the constraints again, so that the new port takes the estimate's budget
+read_constraints
+set_propagated_clock [all_clocks]
+free_scan_enable
+
 # Place the new cells and drop the wires of the changed nets. Nothing is repaired ahead of routing, since the
 # released tile's wires are extracted and the new ones are only estimated until they exist.
 global_connect
 eco_legalize
 eco_drop_wires
 
-# Route what changed, and fill
+# Route what changed globally, and time the new paths on the global routes
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_checks -path_delay max -to [get_ports $mark_pin] -digits 1 > $::env(BUILD_DIR)/reports/eco1.global_mark.txt
+report_checks -path_delay max -to [get_pins {mark_line*/D hold_loaded*/D}] -group_path_count 13 -digits 1 \
+    >> $::env(BUILD_DIR)/reports/eco1.global_mark.txt
+
+# Route in detail and fill
 detailed_route -output_drc $::env(BUILD_DIR)/reports/eco1_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 filler_placement $fill_cells
 check_placement
@@ -100,5 +111,6 @@ save_stage eco1
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing eco1
-report_checks -path_delay max -through [get_nets eco_mark_out] -digits 1 > $::env(BUILD_DIR)/reports/eco1.mark.txt
-report_checks -path_delay max -to [get_ports $mark_pin] -digits 1 >> $::env(BUILD_DIR)/reports/eco1.mark.txt
+report_checks -path_delay max -to [get_ports $mark_pin] -digits 1 > $::env(BUILD_DIR)/reports/eco1.mark.txt
+report_checks -path_delay max -to [get_pins {mark_line*/D hold_loaded*/D}] -group_path_count 13 -digits 1 \
+    >> $::env(BUILD_DIR)/reports/eco1.mark.txt

@@ -63,16 +63,16 @@ set keep_out [eco_block_margins cpr_tile $tile_keep_out]
 # again in the middle of the spine
 set reset_low [eco_pin_net {rst_n_unwrap$_DFF_P_} QN]
 set reset_west [eco_net eco_unwrap_reset_west]
-eco_cell eco_unwrap_reset_west BUFx4_ASAP7_75t_$eco_tag [list A $reset_low Y $reset_west] [eco_centre {rst_n_unwrap$_DFF_P_}]
+eco_cell eco_unwrap_reset_west_buffer BUFx4_ASAP7_75t_$eco_tag [list A $reset_low Y $reset_west] [eco_centre {rst_n_unwrap$_DFF_P_}]
 set reset_middle [eco_net eco_unwrap_reset_middle]
-eco_cell eco_unwrap_reset_middle BUFx4_ASAP7_75t_$eco_tag [list A $reset_west Y $reset_middle] $middle_place
+eco_cell eco_unwrap_reset_middle_buffer BUFx4_ASAP7_75t_$eco_tag [list A $reset_west Y $reset_middle] $middle_place
 
 # Keep tile 7's mark of the last cycle beside tile 7, cleared in reset: D = rst_n_unwrap & estimate_mark[7]
 set mark7_low [eco_net eco_mark7_low]
 eco_cell eco_mark7_inverter INVx1_ASAP7_75t_$eco_tag [list A [lindex $marks 7] Y $mark7_low] [channel_place 7]
 set previous_next [eco_net eco_mark_previous_next]
 eco_cell eco_mark_previous_gate NOR2x1_ASAP7_75t_$eco_tag [list A $reset_west B $mark7_low Y $previous_next] [channel_place 7]
-set previous [eco_flop {mark_previous$_DFF_P_} $eco_flop_cell $previous_next {u_unwrap.*} [channel_place 7]]
+set previous [eco_flop {mark_previous$_DFF_P_} $eco_flop_cell $previous_next ungated [channel_place 7]]
 set previous_high [eco_net eco_mark_previous]
 eco_cell eco_mark_previous_inverter INVx2_ASAP7_75t_$eco_tag [list A [[$previous findITerm QN] getNet] Y $previous_high] \
     [channel_place 7]
@@ -85,9 +85,9 @@ foreach {outer inner} {0 1 3 2 7 6 4 5} {
     set net [eco_net eco_mark_pair_$inner]
     set inputs [list A [lindex $marks $outer] B [lindex $marks $inner]]
     if {$outer == 7} {
-        eco_cell eco_mark_pair_$inner OR3x2_ASAP7_75t_$eco_tag [concat $inputs [list C $previous_high Y $net]] [channel_place $inner]
+        eco_cell eco_mark_pair_${inner}_gate OR3x2_ASAP7_75t_$eco_tag [concat $inputs [list C $previous_high Y $net]] [channel_place $inner]
     } else {
-        eco_cell eco_mark_pair_$inner OR2x4_ASAP7_75t_$eco_tag [concat $inputs [list Y $net]] [channel_place $inner]
+        eco_cell eco_mark_pair_${inner}_gate OR2x4_ASAP7_75t_$eco_tag [concat $inputs [list Y $net]] [channel_place $inner]
     }
     lappend pairs $net
 }
@@ -101,7 +101,7 @@ set tiles_clear [eco_net eco_mark_tiles_clear]
 eco_cell eco_mark_tiles_gate NOR2x1_ASAP7_75t_$eco_tag [list A $south_any B $north_any Y $tiles_clear] $middle_place
 set word_next [eco_net eco_mark_next_28]
 eco_cell eco_mark_word_gate NOR2x1_ASAP7_75t_$eco_tag [list A $reset_middle B $tiles_clear Y $word_next] $middle_place
-lappend flops [eco_flop {mark_line[28]$_DFF_P_} $eco_flop_cell $word_next {u_unwrap.*} $middle_place]
+lappend flops [eco_flop {mark_line[28]$_DFF_P_} $eco_flop_cell $word_next ungated $middle_place]
 
 # Carry the word's mark to edge 33, cleared in reset: D = rst_n_unwrap & mark_line[s-1]
 for {set stage 29} {$stage <= 33} {incr stage} {
@@ -109,7 +109,7 @@ for {set stage 29} {$stage <= 33} {incr stage} {
     set next [eco_net eco_mark_next_$stage]
     eco_cell eco_mark_shift_$stage NOR2x1_ASAP7_75t_$eco_tag [list A $reset_middle B [[[lindex $flops end] findITerm QN] getNet] \
         Y $next] $place
-    lappend flops [eco_flop "mark_line\[$stage\]\$_DFF_P_" $eco_flop_cell $next {g_collector*} $place]
+    lappend flops [eco_flop "mark_line\[$stage\]\$_DFF_P_" $eco_flop_cell $next ungated $place]
 }
 set word_clear [[[lindex $flops end] findITerm QN] getNet]
 
@@ -152,7 +152,7 @@ dict for {quarter gates} $quarters {
         set y [expr {$y + $gy / [llength $gates]}]
     }
     set branch [eco_net eco_mark_clear_$quarter]
-    eco_cell eco_mark_clear_$quarter BUFx4_ASAP7_75t_$eco_tag [list A $trunk Y $branch] [list $x $y]
+    eco_cell eco_mark_clear_${quarter}_buffer BUFx4_ASAP7_75t_$eco_tag [list A $trunk Y $branch] [list $x $y]
     foreach gate $gates {
         set loads [$block findNet [dict get $load_gates $gate]]
         set unmasked [eco_net eco_collector_load_$count]
@@ -181,8 +181,15 @@ eco_release_start
 global_connect
 eco_legalize $keep_out
 
-# Route what changed, and fill
+# Route what changed globally, and time the new paths on the global routes
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_checks -path_delay max -through [get_nets {estimate_mark*}] -group_path_count 8 -digits 1 \
+    > $::env(BUILD_DIR)/reports/eco1.global_mark.txt
+report_checks -path_delay max -from [get_cells {mark_line[33]*}] -group_path_count 8 -digits 1 \
+    >> $::env(BUILD_DIR)/reports/eco1.global_mark.txt
+
+# Route in detail and fill
 # A call that does not close goes on from its own wires in the next; three are allowed
 set route_calls 0
 set violations -1
@@ -206,4 +213,4 @@ save_stage eco1
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing eco1
 report_checks -path_delay max -through [get_nets {estimate_mark*}] -group_path_count 8 -digits 1 > $::env(BUILD_DIR)/reports/eco1.mark.txt
-report_checks -path_delay max -through [get_nets eco_collector_load_*] -group_path_count 8 -digits 1 >> $::env(BUILD_DIR)/reports/eco1.mark.txt
+report_checks -path_delay max -from [get_cells {mark_line[33]*}] -group_path_count 8 -digits 1 >> $::env(BUILD_DIR)/reports/eco1.mark.txt

@@ -4,6 +4,7 @@ set ::eco_added {}
 set ::eco_touched {}
 set ::eco_start_cells {}
 set ::eco_start_nets {}
+set ::eco_clock_port clk
 
 # Note the cells of the start database, which keep their places
 proc eco_note_start {} {
@@ -37,7 +38,7 @@ proc eco_pin_net {name pin} {
 
 proc eco_net {name} {
     set block [ord::get_db_block]
-    if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} { error "eco: the name $name is taken" }
     return [odb::dbNet_create $block $name]
 }
 
@@ -57,6 +58,7 @@ proc eco_between {from to share} {
 
 # Add a cell at a rough place, with its pins on the nets given; legalization moves it later
 proc eco_cell {name master pins location} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "eco: cell $name would share its name with a net" }
     set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] $name]
     if {$inst eq "NULL"} { error "eco: cannot add $name" }
     foreach {pin net} $pins {
@@ -106,9 +108,53 @@ proc eco_nearest_net {location pin pattern {fanout 24}} {
     return $best
 }
 
-# Add a scan flip-flop with its clock and scan enable taken from its neighbours on the same clock
+# Whether a clock net reaches the clock port through buffers and inverters alone, with no clock gate
+proc eco_ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $::eco_clock_port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq ""} { return 0 }
+    }
+    return 0
+}
+
+# Clock net of the nearest flip-flop on the ungated clock whose net still has room under the fanout limit
+proc eco_nearest_ungated_clock {location {fanout 24}} {
+    lassign $location x y
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $::eco_start_cells [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $fanout} continue
+        lassign [$inst getLocation] ix iy
+        lappend candidates [list [expr {abs([ord::dbu_to_microns $ix] - $x) + abs([ord::dbu_to_microns $iy] - $y)}] $net]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set net [lindex $candidate 1]
+        if {![info exists ::eco_ungated_nets([$net getName])]} { set ::eco_ungated_nets([$net getName]) [eco_ungated $net] }
+        if {$::eco_ungated_nets([$net getName])} { return $net }
+    }
+    error "eco: no ungated clock net with room near $location"
+}
+
+# Add a scan flip-flop with its clock and scan enable taken from its neighbours; the clock pattern names the
+# flip-flops to take the clock from, or is "ungated" for the nearest on the ungated clock
 proc eco_flop {name master d clock_pattern location} {
-    set clock [eco_nearest_net $location CLK $clock_pattern]
+    if {$clock_pattern eq "ungated"} {
+        set clock [eco_nearest_ungated_clock $location]
+    } else {
+        set clock [eco_nearest_net $location CLK $clock_pattern]
+    }
     set enable [eco_nearest_net $location SE *]
     set inst [eco_cell $name $master [list D $d CLK $clock SE $enable] $location]
     set qn [eco_net [regsub -all {[\[\]$]} "${name}_QN" _]]
