@@ -40,9 +40,17 @@ step flow make ci-flow
 # Equivalence of that netlist with the RTL
 step equiv make equiv-ci
 
+# ECO 1: the patches apply, and the patched bench passes at both ECO levels
+step eco1-sources make eco1-sources
+step eco1-model bash -c "cd build/eco1/src && python3 -m pytest -q model"
+step signoff-tile-eco1 signoff run signoff/cpr_tile_eco1.toml --only lock,design,bench --out build/ci/signoff_tile_eco1
+step signoff-top-eco1 signoff run signoff/cpr_top_eco1.toml --only lock,design,bench --out build/ci/signoff_top_eco1
+
 # Sign-off's early checks of both levels
 step early-tile make early-tile
 step early-top make early-top
+step early-tile-eco1 make early-tile-eco1
+step early-top-eco1 make early-top-eco1
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

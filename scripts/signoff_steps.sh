@@ -24,12 +24,41 @@ step() {
     fi
 }
 
-# Layouts of both levels to GDS, and the tile's views
-step layout make final-tile views-tile final-top
+# Two steps side by side, each with its own log, counted as two
+step_pair() {
+    local first=$1 second=$2
+    local first_command=$3 second_command=$4
+    echo "signoff: steps $first and $second side by side: $first_command; $second_command"
+    bash -c "$first_command" > "build/signoff_steps/$first.log" 2>&1 &
+    local first_job=$!
+    bash -c "$second_command" > "build/signoff_steps/$second.log" 2>&1 &
+    local second_job=$!
+    local name status
+    for name in "$first" "$second"; do
+        if [ "$name" = "$first" ]; then wait "$first_job"; else wait "$second_job"; fi
+        status=$?
+        grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" "build/signoff_steps/$name.log"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "signoff: step $name passed"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "signoff: step $name FAILED, last lines of build/signoff_steps/$name.log:"
+            tail -15 "build/signoff_steps/$name.log"
+        fi
+    done
+}
 
-# Sign-off of the tile, then of the top
-step signoff-tile make signoff-tile
-step signoff-top make signoff-top
+# Layouts of both levels to GDS and the tile's views, then ECO 1's sources and layouts on them
+step layout make final-tile views-tile final-top
+step eco1-layout make eco1-sources eco1-layouts synth-tile-eco1 synth-top-eco1
+
+# Sign-off of both tiles side by side, then of both tops, since a top's levels check needs its tile's verdict.
+# The layout steps above built all that they read, so sign-off runs directly and no two makes share a digest.
+flags=${SIGNOFF_FLAGS:-}
+step_pair signoff-tile signoff-tile-eco1 "signoff run signoff/cpr_tile.toml $flags" "signoff run signoff/cpr_tile_eco1.toml $flags"
+step_pair signoff-top signoff-top-eco1 "signoff run signoff/cpr_top.toml $flags" "signoff run signoff/cpr_top_eco1.toml $flags"
 
 # The project's own checks on the final layouts
 routed="TILE_ROUTED=build/cpr_tile/final.odb TOP_ROUTED=build/cpr_top/final.odb"
@@ -46,6 +75,19 @@ step checks-top make checks-top
 
 # Hand-off views
 step handoff make handoff
+
+# The project's own checks on the ECO layouts, with the ECO's own tests
+step scan-tile-eco1 make scan-tile-eco1
+step scan-top-eco1 make scan-top-eco1
+step fourstate-eco1 make fourstate-eco1
+step sram-enables-eco1 make sram-enables-eco1
+step sram-enables-netlist-eco1 make sram-enables-netlist-eco1
+step flat-timing-eco1 make flat-timing-eco1
+step stage-table-eco1 make stage-table-eco1
+step clone-record-eco1 make clone-record-eco1
+step checks-tile-eco1 make checks-tile-eco1
+step checks-top-eco1 make checks-top-eco1
+step handoff-eco1 make handoff-eco1
 
 for name in "${failures[@]}"; do
     echo "signoff: failed: $name"
