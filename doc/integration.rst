@@ -516,6 +516,31 @@ and every estimate that differs from that of a run started with the
 correct coarse estimate lies in a word counted as affected. The hold value
 is listed as finding D1 of :doc:`design_review`.
 
+From release 1.1 the block zeroes these words itself. Every word whose
+estimate rests on a held coarse estimate leaves with ``sym_out_valid``
+high and all 64 symbols at 0, which a soft-decision demapper reads as
+erasures (the specification's section on held coarse estimates). The
+other words after a reset have the estimates of a start with the correct
+coarse estimate. The share of words zeroed after a reset is, for uniformly
+random 16-QAM with ``sym_in_valid`` high in each of the first words:
+
+======= ========= ========= ========= ===================================
+WINDOW  Word 0    Word 1    Word 2    Word 1 zeroed without need
+======= ========= ========= ========= ===================================
+0       3.08e-2   4.01e-3   1.57e-5   3.89e-3
+1       2.67e-3   2.45e-4   6.0e-8    0
+2       3.50e-4   1.53e-5   2.3e-10   0
+3       1.56e-5   6.0e-8    3.6e-15   0
+======= ========= ========= ========= ===================================
+
+Only at ``WINDOW`` 0 is a word zeroed without need: the word after one in
+which tile 7 was held, although tile 0 took none of tile 7's lanes. The
+figures are exact, from ``model/reset_settling.py`` as ECO 1 patches it,
+which also finds that no affected word is missed. With release 1.1 you
+need not ignore any word after a reset, but a run of zeroed words can
+follow each reset, and the unwrap may start a quarter turn from where
+it would have started without them, as it may after any reset.
+
 Scan
 ----
 
