@@ -3,7 +3,7 @@
 ECO1_DIR = $(BUILD)/eco1
 ECO1_SOURCE_DIR = $(ECO1_DIR)/src
 ECO1_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
-ECO1_RELEASED = rtl tb tests model designs scripts
+ECO1_RELEASED = rtl tb tests model
 TILE_ECO1_JSON = designs/cpr_tile_eco1.json
 TOP_ECO1_JSON = designs/cpr_top_eco1.json
 TILE_ECO1_DIR = $(BUILD)/cpr_tile_eco1

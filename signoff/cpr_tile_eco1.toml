@@ -99,7 +99,7 @@ reason = "scan chains are stitched in layout; the RTL ties scan_out low"
 
 # Activity for power: the steady part of the sustained workload
 [power]
-workload = "case=workload,sustained"
+workload = "case=workload,sustained,cases=cases"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 

@@ -60,7 +60,7 @@ reason = "asynchronous reset pin, sampled by cpr_reset_sync and distributed as a
 
 # Activity for power: the steady part of the sustained workload
 [power]
-workload = "case=workload,sustained"
+workload = "case=workload,sustained,cases=cases"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # each tile draws its own sign-off run's power at the typical corner, which the top's grid carries too

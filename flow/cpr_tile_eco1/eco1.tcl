@@ -60,7 +60,7 @@ set none_low [eco_net eco_mark_terms]
 eco_cell eco_mark_terms_gate NOR3x1_ASAP7_75t_$eco_tag [list A $reset_copy B $valid_low C $sum_nonzero Y $none_low] $zero_place
 set mark_next [eco_net eco_mark_next_16]
 eco_cell eco_mark_gate AND2x2_ASAP7_75t_$eco_tag [list A $none_low B $loaded_low Y $mark_next] $zero_place
-set flops [list [eco_flop {mark_line[16]$_SDFF_PP0_} $eco_flop_cell $mark_next ungated $zero_place]]
+set flops [list [eco_flop [eco_register_name mark_line 16 {$_SDFF_PP0_}] $eco_flop_cell $mark_next ungated $zero_place]]
 
 # Shift the mark with the valid line to edge 27, cleared in reset: D = reset_n & mark_line[s-1]
 set pin_place [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 2.0}]]
@@ -69,7 +69,7 @@ for {set stage 17} {$stage <= 27} {incr stage} {
     set previous_low [[[lindex $flops end] findITerm QN] getNet]
     set next [eco_net eco_mark_next_$stage]
     eco_cell eco_mark_shift_$stage NOR2x1_ASAP7_75t_$eco_tag [list A $reset_copy B $previous_low Y $next] $place
-    lappend flops [eco_flop "mark_line\[$stage\]\$_SDFF_PP0_" $eco_flop_cell $next ungated $place]
+    lappend flops [eco_flop [eco_register_name mark_line $stage {$_SDFF_PP0_}] $eco_flop_cell $next ungated $place]
 }
 
 # Drive the port from edge 27's flip-flop through an inverter and a port buffer, and hold the port net

@@ -101,7 +101,7 @@ set tiles_clear [eco_net eco_mark_tiles_clear]
 eco_cell eco_mark_tiles_gate NOR2x1_ASAP7_75t_$eco_tag [list A $south_any B $north_any Y $tiles_clear] $middle_place
 set word_next [eco_net eco_mark_next_28]
 eco_cell eco_mark_word_gate NOR2x1_ASAP7_75t_$eco_tag [list A $reset_middle B $tiles_clear Y $word_next] $middle_place
-lappend flops [eco_flop {mark_line[28]$_DFF_P_} $eco_flop_cell $word_next ungated $middle_place]
+lappend flops [eco_flop [eco_register_name mark_line 28 {$_DFF_P_}] $eco_flop_cell $word_next ungated $middle_place]
 
 # Carry the word's mark to edge 33, cleared in reset: D = rst_n_unwrap & mark_line[s-1]
 for {set stage 29} {$stage <= 33} {incr stage} {
@@ -109,7 +109,7 @@ for {set stage 29} {$stage <= 33} {incr stage} {
     set next [eco_net eco_mark_next_$stage]
     eco_cell eco_mark_shift_$stage NOR2x1_ASAP7_75t_$eco_tag [list A $reset_middle B [[[lindex $flops end] findITerm QN] getNet] \
         Y $next] $place
-    lappend flops [eco_flop "mark_line\[$stage\]\$_DFF_P_" $eco_flop_cell $next ungated $place]
+    lappend flops [eco_flop [eco_register_name mark_line $stage {$_DFF_P_}] $eco_flop_cell $next ungated $place]
 }
 set word_clear [[[lindex $flops end] findITerm QN] getNet]
 
@@ -186,7 +186,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_checks -path_delay max -through [get_nets {estimate_mark*}] -group_path_count 8 -digits 1 \
     > $::env(BUILD_DIR)/reports/eco1.global_mark.txt
-report_checks -path_delay max -from [get_cells {mark_line[33]*}] -group_path_count 8 -digits 1 \
+report_checks -path_delay max -from [get_cells {mark_line*33*}] -group_path_count 8 -digits 1 \
     >> $::env(BUILD_DIR)/reports/eco1.global_mark.txt
 
 # Route in detail and fill
@@ -213,4 +213,4 @@ save_stage eco1
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing eco1
 report_checks -path_delay max -through [get_nets {estimate_mark*}] -group_path_count 8 -digits 1 > $::env(BUILD_DIR)/reports/eco1.mark.txt
-report_checks -path_delay max -from [get_cells {mark_line[33]*}] -group_path_count 8 -digits 1 >> $::env(BUILD_DIR)/reports/eco1.mark.txt
+report_checks -path_delay max -from [get_cells {mark_line*33*}] -group_path_count 8 -digits 1 >> $::env(BUILD_DIR)/reports/eco1.mark.txt

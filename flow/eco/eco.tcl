@@ -147,6 +147,12 @@ proc eco_nearest_ungated_clock {location {fanout 24}} {
     error "eco: no ungated clock net with room near $location"
 }
 
+# Name of one bit of a register as synthesis writes it into the database, its bit index escaped, so that the
+# netlist, the parasitics and the timing views of every tool spell it alike
+proc eco_register_name {register index suffix} {
+    return "$register\\\[$index\\\]$suffix"
+}
+
 # Add a scan flip-flop with its clock and scan enable taken from its neighbours; the clock pattern names the
 # flip-flops to take the clock from, or is "ungated" for the nearest on the ungated clock
 proc eco_flop {name master d clock_pattern location} {
@@ -157,7 +163,7 @@ proc eco_flop {name master d clock_pattern location} {
     }
     set enable [eco_nearest_net $location SE *]
     set inst [eco_cell $name $master [list D $d CLK $clock SE $enable] $location]
-    set qn [eco_net [regsub -all {[\[\]$]} "${name}_QN" _]]
+    set qn [eco_net [regsub -all {[][$]} "[string map {\\ {}} $name]_QN" _]]
     [$inst findITerm QN] connect $qn
     return $inst
 }
