@@ -67,6 +67,14 @@ eco_cell eco_unwrap_reset_west_buffer BUFx4_ASAP7_75t_$eco_tag [list A $reset_lo
 set reset_middle [eco_net eco_unwrap_reset_middle]
 eco_cell eco_unwrap_reset_middle_buffer BUFx4_ASAP7_75t_$eco_tag [list A $reset_west Y $reset_middle] $middle_place
 
+# Bring the marks of the outer tiles of each pair into the channel below their own pins, so that each mark wire
+# only crosses the SRAM row and every long run lies in the channel
+foreach outer {0 3 7 4} {
+    set lifted [eco_net eco_mark_lifted_$outer]
+    eco_cell eco_mark_lift_$outer BUFx4_ASAP7_75t_$eco_tag [list A [lindex $marks $outer] Y $lifted] [channel_place $outer]
+    lset marks $outer $lifted
+}
+
 # Keep tile 7's mark of the last cycle beside tile 7, cleared in reset: D = rst_n_unwrap & estimate_mark[7]
 set mark7_low [eco_net eco_mark7_low]
 eco_cell eco_mark7_inverter INVx1_ASAP7_75t_$eco_tag [list A [lindex $marks 7] Y $mark7_low] [channel_place 7]
@@ -115,7 +123,8 @@ set word_clear [[[lindex $flops end] findITerm QN] getNet]
 
 # Take the word's mark into each collector's lane loads: load = (tile valid & not in reset) & ~mark_line[33].
 # The mask goes between each collector's load gate and the buffers behind it, so that the nets into the load
-# flip-flops keep their wires, and each quarter of the die gets one buffer of the mark.
+# flip-flops keep their wires. Each mask's copy of the mark comes from a buffer in the channel straight across
+# the SRAM row from it, so that no mark wire runs along the crowded rows next to the tiles.
 set load_gates [dict create]
 foreach inst [$block getInsts] {
     if {![string match {g_collector*.load*} [$inst getName]]} continue
@@ -133,35 +142,20 @@ foreach inst [$block getInsts] {
     }
     dict set load_gates [$driver getName] [$net getName]
 }
-set quarters [dict create]
-dict for {gate net} $load_gates {
-    lassign [eco_centre $gate] x y
-    set side [expr {$x < [lindex $collector_place 0] ? "west" : "east"}]
-    set row [expr {$y < [lindex $collector_place 1] ? "south" : "north"}]
-    dict lappend quarters ${row}_$side $gate
-}
 set trunk [eco_net eco_mark_clear_trunk]
 eco_cell eco_mark_clear_root BUFx12f_ASAP7_75t_$eco_tag [list A $word_clear Y $trunk] [eco_centre [[lindex $flops end] getName]]
 set count 0
-dict for {quarter gates} $quarters {
-    set x 0
-    set y 0
-    foreach gate $gates {
-        lassign [eco_centre $gate] gx gy
-        set x [expr {$x + $gx / [llength $gates]}]
-        set y [expr {$y + $gy / [llength $gates]}]
-    }
-    set branch [eco_net eco_mark_clear_$quarter]
-    eco_cell eco_mark_clear_${quarter}_buffer BUFx4_ASAP7_75t_$eco_tag [list A $trunk Y $branch] [list $x $y]
-    foreach gate $gates {
-        set loads [$block findNet [dict get $load_gates $gate]]
-        set unmasked [eco_net eco_collector_load_$count]
-        eco_reconnect $gate Y $unmasked
-        eco_cell eco_collector_mask_$count AND2x2_ASAP7_75t_$eco_tag [list A $unmasked B $branch Y $loads] [eco_centre $gate]
-        incr count
-    }
+dict for {gate net} $load_gates {
+    lassign [eco_centre $gate] x y
+    set branch [eco_net eco_mark_clear_$count]
+    eco_cell eco_mark_clear_${count}_buffer BUFx4_ASAP7_75t_$eco_tag [list A $trunk Y $branch] \
+        [list $x [expr {$y < [lindex $collector_place 1] ? $channel_south : $channel_north}]]
+    set unmasked [eco_net eco_collector_load_$count]
+    eco_reconnect $gate Y $unmasked
+    eco_cell eco_collector_mask_$count AND2x2_ASAP7_75t_$eco_tag [list A $unmasked B $branch Y [$block findNet $net]] [list $x $y]
+    incr count
 }
-puts "stage: $::env(LEVEL) collector loads masked behind $count load gates in [dict size $quarters] quarters"
+puts "stage: $::env(LEVEL) collector loads masked behind $count load gates"
 
 # Chain each new flip-flop into the chain of its nearest neighbour
 eco_scan_insert_each $flops
