@@ -118,10 +118,14 @@ def main():
     else:
         reason = ("Timing met without it" if min(placed_wns, routed_wns) >= 0
                   else "Timing was not met, so the absence of clones needs a look")
-        out.append(f"Nothing was cloned. The placed and the routed layout hold exactly the "
-                   f"{placed_meta['placed'][0]} registers and clock gates that synthesis wrote, under the same "
-                   f"names. {reason}: the worst setup slack is {placed_wns:.1f} ps at placement and "
-                   f"{routed_wns:.1f} ps after routing.")
+        if placed_meta["placed"][0] == routed_meta["placed"][0]:
+            counts = f"exactly the {placed_meta['placed'][0]} registers and clock gates that synthesis wrote"
+        else:
+            counts = (f"exactly the {placed_meta['placed'][0]} and {routed_meta['placed'][0]} registers and clock "
+                      "gates that the synthesis of each wrote")
+        out.append(f"Nothing was cloned. The placed and the routed layout hold {counts}, under the same names. "
+                   f"{reason}: the worst setup slack is {placed_wns:.1f} ps at placement and {routed_wns:.1f} ps "
+                   "after routing.")
     removed = sorted({name for name, _ in placed_removed + routed_removed})
     if removed:
         out.append("")
