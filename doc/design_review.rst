@@ -268,8 +268,9 @@ specification and the plan alone (E5 to E9). No finding changed the rule.
      - One mark net feeding all 64 per-lane load flags exceeds the fanout
        limit of 24.
      - low
-     - One gate for each distinct load net of the collectors (12 in the
-       released layout), fed by one buffer in each quarter of the die.
+     - One mask gate behind each of the collectors' eight load gates,
+       each fed by its own buffer of the mark, so that no mark net has
+       more than nine pins.
      - sign-off's electrical check of the ECO top
    * - E8
      - No case tests the second term at a gap or at a ``WINDOW`` commit:

@@ -78,6 +78,19 @@ runs and from the project's checks on the same layouts.
      - --
      - ``constraints/``
 
+``make handoff-eco1`` writes the views of ECO 1, which release 1.1 will
+carry, into ``build/handoff_eco1/``, under the same file names. They come
+from the ECO layouts (``build/cpr_tile_eco1/final.odb`` and
+``build/cpr_top_eco1/final.odb``), which ECO 1's scripts make from the
+released layouts above, and the Liberty views are written by
+``make views-tile-eco1``. ``views/eco1/`` commits the ECO tile's abstract
+and its SS and FF Liberty views, which sign-off of the ECO tile holds to
+the ones just built. The ECO tile's abstract differs from release 1.0's
+by the output pin ``est_out_mark`` on M5 at x = 62.46 um of the north
+edge, between ``est_out_data[7]`` and ``sym_out_valid``, and by the wire
+that reaches it. The top keeps its outline, pins and pin order. The figures
+of ECO 1 are in ``runs/eco1.rst``.
+
 The tile's views and netlist come from its final layout
 (``build/cpr_tile/final.odb``). The top's final layout is that of its ECO
 stage (``flow/cpr_top/eco.tcl``), and ``make final-top`` merges it with the
@@ -564,6 +577,14 @@ Chain Top segment (flip-flops) Length (flip-flops)  Data at scan_out
 0     874                      4,361                inverted
 1-7   881 each                 4,368 each           not inverted
 ===== ======================== ==================== ================
+
+ECO 1 chains each of its new flip-flops in just ahead of a flip-flop of
+release 1.0, so every chain still ends on the same flip-flop. In its
+layouts the tile's chains hold 873, 872, 882 and 873 flip-flops (3,500),
+and the top's own segments 874, 881, 885, 881, 881, 883, 881 and 882,
+so top chain ``n`` holds its segment plus 3,500. The data at
+``scan_out`` of chains 0 and 7 is not inverted, and that of chains 1 to
+6 is.
 
 ASAP7's scan flip-flops (``SDFH``) have an inverting output only, and each
 one's ``QN`` feeds the next one's scan input, so every flip-flop inverts

@@ -16,6 +16,23 @@ cpr_tile,setup_slack_ns,0.018333
 cpr_tile,synth_cells,22415
 cpr_tile,timed_endpoints,14892
 cpr_tile,wire_length_um,90851.6
+cpr_tile_eco1,bench_cycles,376
+cpr_tile_eco1,bench_latency_cycles,35
+cpr_tile_eco1,bench_steady_end_ns,301.371
+cpr_tile_eco1,bench_steady_start_ns,39.116
+cpr_tile_eco1,bench_symbols_per_cycle,64
+cpr_tile_eco1,cell_area_um2,3531.83
+cpr_tile_eco1,core_area_um2,5583.91
+cpr_tile_eco1,die_area_um2,5930.79
+cpr_tile_eco1,excepted_endpoints,0
+cpr_tile_eco1,exceptions,2
+cpr_tile_eco1,hold_slack_ns,0.00157
+cpr_tile_eco1,period_ns,0.889
+cpr_tile_eco1,power_mw,19.0054
+cpr_tile_eco1,setup_slack_ns,0.01822
+cpr_tile_eco1,synth_cells,22253
+cpr_tile_eco1,timed_endpoints,14946
+cpr_tile_eco1,wire_length_um,91155.8
 cpr_top,bench_cycles,376
 cpr_top,bench_latency_cycles,35
 cpr_top,bench_steady_end_ns,301.371
