@@ -35,6 +35,12 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 22  cpr_top  a053d8a release: PASS                      +34.4    0     +12.5 0        0      52.0% release_1_0.rst
 23  cpr_tile 51a11c7 sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% release_1_0.rst
 24  cpr_top  51a11c7 sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% release_1_0.rst
+25  tile ECO 4d19e95 sign-off: FAIL (parasitics)        +18.4    0     +1.8  0        0      63.7% eco1.rst
+26  top ECO  51a11c7 route: router open after 60 iter.  --       --    --    0        100    --    eco1.rst
+27  top ECO  99cf7d0 frozen, equiv: FAIL (equiv)        --       --    --    0        0      --    eco1.rst
+28  top ECO  a9062f2 goals: FAIL (539 nets rerouted)    +35.5    0     +10.5 0        0      --    eco1.rst
+29  tile ECO a9062f2 sign-off: PASS, recorded           +18.2    0     +1.6  0        0      63.7% eco1.rst
+30  top ECO  e74a57c sign-off: PASS, recorded           +34.5    0     +10.1 0        0      52.0% eco1.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -72,3 +78,17 @@ record check. Rows 23 and 24 are ``make signoff`` without a record in a
 fresh clone of commit 51a11c7, release 1.0, whose design files are those
 of a053d8a and whose ``runs/signoff.csv`` holds the record of rows 19 and
 20. Their record checks compared with that committed file and passed.
+
+Rows 25 to 30 are ECO 1 on the layouts of release 1.0, the levels
+``cpr_tile_eco1`` and ``cpr_top_eco1`` (``runs/eco1.rst``). Rows 25 to 28
+ran in the working checkout with the scripts of the named commit and
+changes that the next commits landed. Row 25 failed because the new
+registers' names lacked the escaped bit index of the rest, so the
+parasitics did not reach their pins. Row 26 is the top's first routing,
+after a repair of the new nets put some 50 buffers into the rows along
+the tiles. Row 27 found four new registers on gated clock nets. Row 28
+missed the ECO's own target for rerouted nets. Rows 29 and 30 are the
+closing runs of both ECO levels with a record, and their figures are in
+``runs/signoff.csv``. In rows 25 to 30 the hold column is the worse of
+the two modes at FF, the shift mode's at the tile.
+

@@ -51,3 +51,21 @@ cpr_top,setup_slack_ns,0.034443
 cpr_top,synth_cells,15666
 cpr_top,timed_endpoints,41208
 cpr_top,wire_length_um,1.12055e+06
+cpr_top_eco1,bench_cycles,376
+cpr_top_eco1,bench_latency_cycles,35
+cpr_top_eco1,bench_steady_end_ns,301.371
+cpr_top_eco1,bench_steady_start_ns,39.116
+cpr_top_eco1,bench_symbols_per_cycle,64
+cpr_top_eco1,cell_area_um2,6023.39
+cpr_top_eco1,core_area_um2,127356
+cpr_top_eco1,die_area_um2,127649
+cpr_top_eco1,excepted_endpoints,4
+cpr_top_eco1,exceptions,6
+cpr_top_eco1,hold_slack_ns,0.010121
+cpr_top_eco1,max_delays_ns,0.889
+cpr_top_eco1,period_ns,0.889
+cpr_top_eco1,power_mw,263.036
+cpr_top_eco1,setup_slack_ns,0.034496
+cpr_top_eco1,synth_cells,15684
+cpr_top_eco1,timed_endpoints,41236
+cpr_top_eco1,wire_length_um,1.12355e+06
