@@ -218,3 +218,13 @@ runs/cpr_%_eco1_change.png: $(BUILD)/cpr_%_eco1/final.def scripts/layout_picture
 	$(PICTURE_RUN) 2>&1 | grep "^picture:"
 
 pictures-eco1: runs/cpr_tile_eco1_change.png runs/cpr_top_eco1_change.png
+
+# The patched bench cases are generated: write them again from the patched model and generator, and compare
+.PHONY: eco1-cases-check
+eco1-cases-check: $(ECO1_DIR)/applied
+	rm -rf $(ECO1_DIR)/cases_again && mkdir -p $(ECO1_DIR)/cases_again
+	cd $(ECO1_SOURCE_DIR) && python3 tests/gen_cases.py --out $(abspath $(ECO1_DIR))/cases_again | tail -3
+	@status=0; for case in $(ECO1_SOURCE_DIR)/tests/cases/*.hex; do \
+	  cmp -s $$case $(ECO1_DIR)/cases_again/$$(basename $$case) || { echo "eco1: $$(basename $$case) differs from the generator's"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "eco1: the patched cases are those that the patched generator writes"

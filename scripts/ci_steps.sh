@@ -43,6 +43,7 @@ step equiv make equiv-ci
 # ECO 1: the patches apply, and the patched bench passes at both ECO levels
 step eco1-sources make eco1-sources
 step eco1-model bash -c "cd build/eco1/src && python3 -m pytest -q model"
+step eco1-cases make eco1-cases-check
 step signoff-tile-eco1 signoff run signoff/cpr_tile_eco1.toml --only lock,design,bench --out build/ci/signoff_tile_eco1
 step signoff-top-eco1 signoff run signoff/cpr_top_eco1.toml --only lock,design,bench --out build/ci/signoff_top_eco1
 
