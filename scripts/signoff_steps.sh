@@ -73,7 +73,7 @@ step clone-record make clone-record
 step checks-tile make checks-tile
 step checks-top make checks-top
 
-# Hand-off views
+# Hand-off views of release 1.0 and of ECO 1
 step handoff make handoff
 
 # The project's own checks on the ECO layouts, with the ECO's own tests
@@ -87,7 +87,6 @@ step stage-table-eco1 make stage-table-eco1
 step clone-record-eco1 make clone-record-eco1
 step checks-tile-eco1 make checks-tile-eco1
 step checks-top-eco1 make checks-top-eco1
-step handoff-eco1 make handoff-eco1
 
 for name in "${failures[@]}"; do
     echo "signoff: failed: $name"
