@@ -54,11 +54,13 @@ step_pair() {
 step layout make final-tile views-tile final-top
 step eco1-layout make eco1-sources eco1-layouts synth-tile-eco1 synth-top-eco1
 
-# Sign-off of both tiles side by side, then of both tops, since a top's levels check needs its tile's verdict.
+# Sign-off of both tiles side by side, then of each top, since a top's levels check needs its tile's verdict.
 # The layout steps above built all that they read, so sign-off runs directly and no two makes share a digest.
+# The tops run one after the other: two side by side, with a test beside them, ran out of the 48 GB of memory.
 flags=${SIGNOFF_FLAGS:-}
 step_pair signoff-tile signoff-tile-eco1 "signoff run signoff/cpr_tile.toml $flags" "signoff run signoff/cpr_tile_eco1.toml $flags"
-step_pair signoff-top signoff-top-eco1 "signoff run signoff/cpr_top.toml $flags" "signoff run signoff/cpr_top_eco1.toml $flags"
+step signoff-top signoff run signoff/cpr_top.toml $flags
+step signoff-top-eco1 signoff run signoff/cpr_top_eco1.toml $flags
 
 # The project's own checks on the final layouts
 routed="TILE_ROUTED=build/cpr_tile/final.odb TOP_ROUTED=build/cpr_top/final.odb"
