@@ -196,6 +196,29 @@ nets, from the coarse zero flag at the bottom right to the new pin at the
 top edge. The second shows the whole top with the new cells and their
 nets highlighted. Both are made by ``make pictures-eco1``.
 
+A fresh clone
+-------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran in a fresh clone of commit
+87f5682, with an empty build folder and no lock beside it, while the
+closing run of the ECO top still ran in the working checkout. It rebuilt
+both levels of release 1.0 and both ECO levels: every final DEF was
+byte for byte that of the closing runs (rows 23, 24, 29 and 30 of
+``runs/runs.rst``). 27 of its 28 steps passed, with every project check
+of both releases::
+
+    SIGNOFF PASS cpr_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS cpr_tile_eco1: 29 passed; not applicable: lock, macros, antenna, levels, faults
+    SIGNOFF PASS cpr_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    27 passed, 1 failed
+
+The failed step is the ECO top's sign-off, which the kernel ended for
+memory 10 minutes in, after 13 passed checks and before any verdict,
+while the release top's ran beside it and the CI run of another clone
+beside both. ``make signoff`` now signs off the two tops one after the
+other. That commit's record held the ECO tile's figures, whose record
+check passed, and not yet the ECO top's.
+
 What was not run
 ----------------
 

@@ -41,6 +41,7 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 28  top ECO  a9062f2 goals: FAIL (539 nets rerouted)    +35.5    0     +10.5 0        0      --    eco1.rst
 29  tile ECO a9062f2 sign-off: PASS, recorded           +18.2    0     +1.6  0        0      63.7% eco1.rst
 30  top ECO  e74a57c sign-off: PASS, recorded           +34.5    0     +10.1 0        0      52.0% eco1.rst
+31  all four 87f5682 make signoff: 27 of 28 steps       --       --    --    0        0      --    eco1.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -91,4 +92,9 @@ missed the ECO's own target for rerouted nets. Rows 29 and 30 are the
 closing runs of both ECO levels with a record, and their figures are in
 ``runs/signoff.csv``. In rows 25 to 30 the hold column is the worse of
 the two modes at FF, the shift mode's at the tile.
+
+Row 31 is ``make signoff`` in a fresh clone of commit 87f5682. Its
+layouts equal those of rows 23, 24, 29 and 30, three of its four sign-off
+runs passed, and the ECO top's was ended for memory before its verdict
+(``runs/eco1.rst``).
 
