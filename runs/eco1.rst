@@ -213,7 +213,7 @@ of both releases::
     27 passed, 1 failed
 
 The failed step is the ECO top's sign-off, which the kernel ended for
-memory 10 minutes in, after 13 passed checks and before any verdict,
+memory 15 minutes in, after 15 passed checks and before any verdict,
 while the release top's ran beside it and the CI run of another clone
 beside both. ``make signoff`` now signs off the two tops one after the
 other. That commit's record held the ECO tile's figures, whose record
