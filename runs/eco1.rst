@@ -219,6 +219,17 @@ beside both. ``make signoff`` now signs off the two tops one after the
 other. That commit's record held the ECO tile's figures, whose record
 check passed, and not yet the ECO top's.
 
+The ECO top's sign-off then ran alone on the same fresh-clone layouts from
+a clone of commit b09d7a9, which holds the record of both ECO levels, and
+passed, its record check included (row 32 of ``runs/runs.rst``)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+These runs are not the release run of release 1.1, which must build,
+sign off and judge everything in one fresh clone of the commit that holds
+the record (``make release``).
+
 What was not run
 ----------------
 

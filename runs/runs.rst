@@ -42,6 +42,7 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 29  tile ECO a9062f2 sign-off: PASS, recorded           +18.2    0     +1.6  0        0      63.7% eco1.rst
 30  top ECO  e74a57c sign-off: PASS, recorded           +34.5    0     +10.1 0        0      52.0% eco1.rst
 31  all four 87f5682 make signoff: 27 of 28 steps       --       --    --    0        0      --    eco1.rst
+32  top ECO  b09d7a9 sign-off: PASS, record compared    +34.5    0     +10.1 0        0      52.0% eco1.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -96,5 +97,7 @@ the two modes at FF, the shift mode's at the tile.
 Row 31 is ``make signoff`` in a fresh clone of commit 87f5682. Its
 layouts equal those of rows 23, 24, 29 and 30, three of its four sign-off
 runs passed, and the ECO top's was ended for memory before its verdict
-(``runs/eco1.rst``).
+(``runs/eco1.rst``). Row 32 is the ECO top's sign-off on the layouts of
+row 31 from a clone of commit b09d7a9, which holds the record of rows 29
+and 30, and it passed with that record compared.
 
