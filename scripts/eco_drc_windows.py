@@ -242,6 +242,7 @@ def main():
             for point in points:
                 placed = transform(point, (ox, oy), orient, size)
                 inside.setdefault(window_of(placed, die, units, shape), set()).add(name)
+    copies = len(set().union(*inside.values())) if inside else 0
     inside = set(inside)
 
     draws = []
@@ -267,7 +268,7 @@ def main():
           f"each added cell's origin and each routing point of those nets.")
     if inside:
         print(f"The edit inside the tile ({tile_items} cells and nets) stands in each of its "
-              f"{len(set().union(*inside.values()))} copies.")
+              f"{copies} copies.")
     print()
     heads = ("Draw", "Windows drawn", "Added cells' windows", "Changed nets' windows", "Tile edit's windows")
     rows_out = [heads]
