@@ -43,6 +43,12 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 30  top ECO  e74a57c sign-off: PASS, recorded           +34.5    0     +10.1 0        0      52.0% eco1.rst
 31  all four 87f5682 make signoff: 27 of 28 steps       --       --    --    0        0      --    eco1.rst
 32  top ECO  b09d7a9 sign-off: PASS, record compared    +34.5    0     +10.1 0        0      52.0% eco1.rst
+33  cpr_tile 44d77cc sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% release_1_1.rst
+34  tile ECO 44d77cc sign-off: PASS, no record written  +18.2    0     +1.6  0        0      63.7% release_1_1.rst
+35  cpr_top  44d77cc sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% release_1_1.rst
+36  top ECO  44d77cc sign-off: PASS, no record written  +34.5    0     +10.1 0        0      52.0% release_1_1.rst
+37  tile ECO 44d77cc release: PASS                      +18.2    0     +1.6  0        0      63.7% release_1_1.rst
+38  top ECO  44d77cc release: PASS                      +34.5    0     +10.1 0        0      52.0% release_1_1.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -101,3 +107,12 @@ runs passed, and the ECO top's was ended for memory before its verdict
 row 31 from a clone of commit b09d7a9, which holds the record of rows 29
 and 30, and it passed with that record compared.
 
+Rows 33 to 38 are the release run of release 1.1, ``make release`` in a
+fresh clone of commit 44d77cc with an empty build folder and the
+project's lock beside it (``runs/release_1_1.rst``). Rows 33 to 36 are its
+``make signoff`` without a record, whose record checks compared with the
+committed record of rows 19, 20, 29 and 30, and rows 37 and 38 are
+``signoff run --release`` on the two ECO levels. Every layout equalled
+those of rows 23, 24, 29 and 30. The ECO tile's four further DRC draws
+(seeds 4 to 7, with the commands that ``make eco1-drc-extra`` now runs)
+ran in the same clone beside the tops' sign-off and passed.
