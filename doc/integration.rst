@@ -78,11 +78,14 @@ runs and from the project's checks on the same layouts.
      - --
      - ``constraints/``
 
-``make handoff-eco1`` writes the views of ECO 1, which release 1.1 will
-carry, into ``build/handoff_eco1/``, under the same file names. They come
+``make handoff-eco1`` writes the views of release 1.1 into
+``build/handoff_eco1/``, under the same file names. Release 1.1 is
+commit 44d77cc, ECO 1 on release 1.0, and its layouts were signed off in
+runs 29, 30 and 33 to 38 of the run table (recorded in
+``runs/eco1.rst`` and ``runs/release_1_1.rst``). They come
 from the ECO layouts (``build/cpr_tile_eco1/final.odb`` and
-``build/cpr_top_eco1/final.odb``), which ECO 1's scripts make from the
-released layouts above, and the Liberty views are written by
+``build/cpr_top_eco1/final.odb``), which ECO 1's scripts make from
+release 1.0's layouts above, and the Liberty views are written by
 ``make views-tile-eco1``. ``views/eco1/`` commits the ECO tile's abstract
 and its SS and FF Liberty views, which sign-off of the ECO tile holds to
 the ones just built. The ECO tile's abstract differs from release 1.0's
@@ -90,6 +93,32 @@ by the output pin ``est_out_mark`` on M5 at x = 62.46 um of the north
 edge, between ``est_out_data[7]`` and ``sym_out_valid``, and by the wire
 that reaches it. The top keeps its outline, pins and pin order. The figures
 of ECO 1 are in ``runs/eco1.rst``.
+
+.. list-table:: Views of each release
+   :header-rows: 1
+   :widths: 10 12 26 20 32
+
+   * - Release
+     - Commit
+     - Written by
+     - Folder
+     - Committed copies
+   * - 1.0
+     - 51a11c7
+     - ``make handoff``
+     - ``build/handoff/``
+     - ``views/cpr_tile.lef``, ``views/cpr_tile_ss.lib``,
+       ``views/cpr_tile_ff.lib``
+   * - 1.1
+     - 44d77cc
+     - ``make handoff-eco1`` (``make handoff`` runs it too)
+     - ``build/handoff_eco1/``
+     - ``views/eco1/cpr_tile.lef``, ``views/eco1/cpr_tile_ss.lib``,
+       ``views/eco1/cpr_tile_ff.lib``
+
+Both folders hold the same file names, listed in the table above. A
+release's top reads only its own tile: release 1.1's top is built and
+signed off with the ECO tile's views.
 
 The tile's views and netlist come from its final layout
 (``build/cpr_tile/final.odb``). The top's final layout is that of its ECO

@@ -226,20 +226,20 @@ passed, its record check included (row 32 of ``runs/runs.rst``)::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS cpr_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-These runs are not the release run of release 1.1, which must build,
-sign off and judge everything in one fresh clone of the commit that holds
-the record (``make release``).
+These runs are not the release run of release 1.1, which built, signed
+off and judged everything in one fresh clone of commit 44d77cc, the
+commit that holds the record (``make release``, rows 33 to 38 of
+``runs/runs.rst``, ``runs/release_1_1.rst``).
 
 What was not run
 ----------------
 
-* The release run of release 1.1 (``make release`` in a fresh clone of
-  the commit that holds the record of rows 29 and 30, with the release
-  bars and two more DRC draws of each ECO level) was not run. Release
-  1.1 is therefore not released, and sign-off's DRC judged only the
-  default draw of windows of each ECO level, so no draw can yet be shown
-  to cover the changed area. The router reported no violation in either
-  ECO stage (0 markers at the end of each).
+* Sign-off's DRC judges a draw of the die's windows. The ECO tile's
+  seven draws (three in the release run, four more in the same clone)
+  cover its whole die; the ECO top's three draws cover only part of the
+  top's changed area (``runs/release_1_1.rst``, ``runs/eco1_drc_windows.rst``).
+  The router reported no violation in either ECO stage (0 markers at the
+  end of each).
 * The fault checks of the top's macro enable rule are not repeated at the
   ECO top, whose configuration lists no [[fault]]: the rule and the
   delay buffer are unchanged, and ``make sram-enables-eco1`` and
