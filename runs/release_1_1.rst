@@ -10,7 +10,24 @@ it, so the same commit rebuilds and signs off release 1.0 too. The
 commits after it add records, documents and the report of DRC windows
 below (``scripts/eco_drc_windows.py``, ``make eco1-drc-windows`` and
 ``make eco1-drc-extra`` in ``eco1.mk``), and change no design file,
-configuration or layout script.
+configuration or layout script; ``signoff/pending`` loses its row for
+release 1.1. ``git diff --stat 44d77cc 7cac602`` (the
+commit that named the release)::
+
+     README.rst                 | 172 ++++++++++++++------------
+     doc/integration.rst        |  37 +++++-
+     eco1.mk                    |  25 ++++
+     runs/clone_record.rst      |   6 +-
+     runs/clone_record_eco1.rst |   6 +-
+     runs/eco1.rst              |  20 +--
+     runs/eco1_drc_windows.rst  |  47 +++++++
+     runs/release_1_1.rst       | 237 +++++++++++++++++++++++++++++++++++
+     runs/runs.rst              |  15 +++
+     runs/stage_table.rst       |   6 +-
+     runs/stage_table_eco1.rst  |   6 +-
+     scripts/eco_drc_windows.py | 301 +++++++++++++++++++++++++++++++++++++++++++++
+     signoff/pending            |   1 -
+     13 files changed, 775 insertions(+), 104 deletions(-)
 
 The release run
 ---------------
