@@ -321,3 +321,4 @@ clock-report: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 
 include signoff.mk
 include eco1.mk
+include grade1200.mk

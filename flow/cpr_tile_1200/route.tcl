@@ -1,0 +1,3 @@
+# Tile route, 1,200 MHz grade: the released tile's
+
+source $flow_dir/cpr_tile/route.tcl

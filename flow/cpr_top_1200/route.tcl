@@ -1,0 +1,3 @@
+# Top route, 1,200 MHz grade: the released top's
+
+source $flow_dir/cpr_top/route.tcl
