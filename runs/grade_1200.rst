@@ -1,0 +1,321 @@
+Speed grade 1200
+================
+
+The 1,200 MHz grade is release 1.1's function clocked at 833 ps, synthesized
+and laid out anew in release 1.1's outlines as the levels ``cpr_tile_1200``
+and ``cpr_top_1200`` (``grade1200.mk``). This record keeps the trial that
+chose the levers and each run that decided something after it.
+
+Trial
+-----
+
+The trial synthesized release 1.1's sources unchanged
+(``build/grade1200/src``, no patch of the grade's own) at 833 ps with the
+grade's constraints (``constraints/cpr_tile_1200.func.sdc`` and
+``constraints/cpr_top_1200.func.sdc``), and ran release 1.0's floorplan,
+global placement and placement repair on them: scan flip-flops swapped in
+and stitched, the clock gates of the RTL, 5% OCV, 27 ps of setup
+uncertainty. Synthesis mapped to LVT and RVT as for release 1.1. Layout read
+SLVT too, but kept it out of every repair (``*_ASAP7_75t_SL`` among the
+cells not to use). The tile ports keep release 1.0's shares of the period
+(375 ps for the spine inputs, 540 ps for the phase, 500 ps for the
+estimate, 375 ps for the corrected symbols, 415 ps for the links). The
+top's tile macro in the trial was release 1.1's tile
+(``build/cpr_tile_eco1/views``).
+
+``make stage-paths-1200 PATHS_STAGE=gplace`` and ``PATHS_STAGE=place``
+(``scripts/stage_paths.tcl`` and ``scripts/stage_paths.py``) gave the worst
+slack of every tile stage on estimated wires with ideal clocks, the failing
+paths, the RVT cells on them and the SLVT cells that they would need. The
+estimate takes each cell's delay in the other flavour from the kit's
+slow-corner Liberty (the median ratio is 0.770 from RVT to LVT and 0.632
+from RVT to SLVT), swaps every RVT cell on a failing path to LVT first, and
+then takes the cells that gain most on each path until its deficit is
+covered. Global placement is the netlist as synthesis left it, before any
+repair. Placement repair then swapped RVT cells to LVT, resized and
+buffered.
+
+.. list-table:: Tile stages in the trial at 833 ps (slow corner, ideal clocks)
+   :header-rows: 1
+   :widths: 6 36 12 9 9 9 12
+
+   * - Edge
+     - Stage
+     - Global placement (ps)
+     - Failing ends
+     - RVT cells on them
+     - SLVT cells needed
+     - After placement repair (ps)
+   * - 3
+     - fold, input registers
+     - +21.5
+     - 0
+     - 0
+     - 0
+     - +80.8
+   * - 4
+     - squares, phase reference
+     - +3.1
+     - 0
+     - 0
+     - 0
+     - +44.0
+   * - 5
+     - ring decision and gain, phi4
+     - +12.8
+     - 0
+     - 0
+     - 0
+     - +49.1
+   * - 6
+     - coarse unit vectors
+     - +31.9
+     - 0
+     - 0
+     - 0
+     - +69.8
+   * - 7
+     - first-k and pair sums, early link
+     - +14.8
+     - 0
+     - 0
+     - 0
+     - +49.2
+   * - 8
+     - last-k and own sums, late links
+     - +48.4
+     - 0
+     - 0
+     - 0
+     - +55.2
+   * - 9
+     - coarse neighbor capture
+     - +164.6
+     - 0
+     - 0
+     - 0
+     - +196.9
+   * - 10
+     - coarse window sum, zero flag
+     - +13.1
+     - 0
+     - 0
+     - 0
+     - +52.9
+   * - 11
+     - coarse arctangent: fold, iteration 0
+     - +43.1
+     - 0
+     - 0
+     - 0
+     - +51.2
+   * - 12
+     - coarse arctangent: iterations 1 and 2
+     - +17.0
+     - 0
+     - 0
+     - 0
+     - +51.3
+   * - 13
+     - coarse arctangent: iterations 3 and 4
+     - +15.2
+     - 0
+     - 0
+     - 0
+     - +51.0
+   * - 14
+     - coarse arctangent: iterations 5 and 6
+     - +24.0
+     - 0
+     - 0
+     - 0
+     - +56.3
+   * - 15
+     - coarse arctangent: iterations 7 and 8, rounding
+     - +14.2
+     - 0
+     - 0
+     - 0
+     - +51.5
+   * - 16
+     - unfold, zero rule, middle decision, f
+     - +28.3
+     - 0
+     - 0
+     - 0
+     - +47.6
+   * - 17
+     - fine unit vectors
+     - +33.1
+     - 0
+     - 0
+     - 0
+     - +110.9
+   * - 18
+     - first-k and pair fine sums, early link
+     - +23.4
+     - 0
+     - 0
+     - 0
+     - +55.3
+   * - 19
+     - last-k and own fine sums, late links
+     - +51.4
+     - 0
+     - 0
+     - 0
+     - +53.8
+   * - 20
+     - fine neighbor capture
+     - +159.1
+     - 0
+     - 0
+     - 0
+     - +189.5
+   * - 21
+     - fine window sum, zero flag
+     - +19.3
+     - 0
+     - 0
+     - 0
+     - +49.7
+   * - 22
+     - fine arctangent: fold, iteration 0
+     - +42.9
+     - 0
+     - 0
+     - 0
+     - +43.3
+   * - 23
+     - fine arctangent: iterations 1 and 2
+     - +22.3
+     - 0
+     - 0
+     - 0
+     - +48.1
+   * - 24
+     - fine arctangent: iterations 3 and 4
+     - +13.6
+     - 0
+     - 0
+     - 0
+     - +45.0
+   * - 25
+     - fine arctangent: iterations 5 and 6
+     - +26.5
+     - 0
+     - 0
+     - 0
+     - +51.6
+   * - 26
+     - fine arctangent: iterations 7 and 8, rounding
+     - +15.1
+     - 0
+     - 0
+     - 0
+     - +42.9
+   * - 27
+     - unfold, zero rule, estimate output
+     - +119.2
+     - 0
+     - 0
+     - 0
+     - +142.5
+   * - 30
+     - phase input register
+     - +189.6
+     - 0
+     - 0
+     - 0
+     - +164.3
+   * - 31
+     - sine and cosine, delayed symbol input
+     - +72.8
+     - 0
+     - 0
+     - 0
+     - +81.4
+   * - 32
+     - products and sums
+     - -3.2
+     - 1
+     - 3
+     - 0
+     - +40.6
+   * - 33
+     - round, saturate, output register
+     - +34.4
+     - 0
+     - 0
+     - 0
+     - +69.6
+
+The tile's output ports had +129.4 ps at global placement and the scan
+paths +288.7 ps. The one failing path at global placement runs from
+``rotator[3].lane.sine_copy[4]`` to ``rotator[3].lane.rotated_q[15]`` in
+the products and sums of stage 32. Three of its 18 cells are RVT, and LVT
+in their place covers its 3.2 ps, so it needs no SLVT cell. The SLVT cap of
+28% is 6,599 cells of the 23,571 at global placement.
+
+============================== ================== ==================
+Tile at 833 ps                 Global placement   Placement repair
+============================== ================== ==================
+Worst slack, slow corner       -3.2 ps            +40.6 ps
+Failing endpoints              1                  0
+Cells (no fill, taps counted)  23,571             24,540
+LVT / RVT / SLVT cells         8,589 / 14,982 / 0 11,200 / 13,340 / 0
+Utilization of the core rows   61.5%              63.3%
+============================== ================== ==================
+
+Synthesis at 833 ps gave 23,043 cells (3,500 registers), 790 more than
+the same sources synthesized at 889 ps for ECO 1's equivalence reference
+(22,253). Its global placement holds about the same share of LVT as
+release 1.0's (8,589 of 23,571 cells, against 8,349 of 23,058), so the
+speed comes from the mapping rather than from the flavour.
+
+The plan expected 14 of the 29 stages to fail by 1 to 39 ps, about 230 ps
+in all. That figure came from release 1.1's routed tile, whose netlist was
+synthesized for 889 ps and repaired only to meet 889 ps. Synthesized
+anew for 833 ps, the longest stages are mapped faster at the start, so the
+trial found one failing path, and placement repair alone closed it.
+
+The top at global placement failed 122 endpoints by up to 154.3 ps, and
+after placement repair one, by 1.9 ps (``make path-classes-1200``,
+``scripts/path_classes.tcl``, on estimated wires with ideal clocks):
+
+.. list-table:: Failing path classes of the top in the trial (slow corner, ideal clocks)
+   :header-rows: 1
+   :widths: 46 12 14 12 14
+
+   * - Class (start to end)
+     - Ends, global placement
+     - WNS, global placement (ps)
+     - Ends, placement repair
+     - WNS, placement repair (ps)
+   * - unwrap step to unwrap phase
+     - 4
+     - -154.3
+     - 0
+     - met
+   * - output collector to ``sym_out_data`` ports
+     - 100
+     - -103.2
+     - 0
+     - met
+   * - tile ``est_out_data`` pin to unwrap step
+     - 2
+     - -67.5
+     - 0
+     - met
+   * - ``cfg_in_data`` port to configuration response
+     - 16
+     - -54.5
+     - 1
+     - -1.9
+
+The class that stays is the configuration read: from ``cfg_in_data[4]``,
+which arrives 490 ps after the clock, through the address decode and the
+read multiplexer into ``u_config.cfg_out_data[7]``. The path from
+``sym_in_valid`` to the tiles' input clock gates, the plan's second class,
+does not fail with ideal clocks. It is judged again behind the clock tree,
+where the tiles' gates are reached through the tile's timing view.
