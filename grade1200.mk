@@ -193,3 +193,9 @@ early-top-1200: $(TOP_GRADE_DIR)/synth.v
 # Feed points of the grade top's supply under its bumps
 power-sources-1200: $(TOP_GRADE_DIR)/final.odb
 	python3 scripts/power_sources.py $(TOP_GRADE_DIR)/final.def --pitch $(BUMP_PITCH) -o signoff/cpr_top_1200.power.toml
+
+# Configuration commits in mid-traffic: release 1.1's RTL and the grade's give the same value at every output
+# port on every edge, and release 1.1's testbench passes the case on both
+.PHONY: grade-config-case
+grade-config-case: $(ECO1_DIR)/applied $(GRADE_DIR)/applied
+	python3 tests/grade1200/config_commits.py --work $(BUILD)/grade_case
