@@ -288,3 +288,145 @@ specification and the plan alone (E5 to E9). No finding changed the rule.
      - The specification gives 16.3 degrees, and the bench cases use
        carrier phases of 24 and 30 degrees.
      - bench case ``held``
+
+Speed grade plan review
+-----------------------
+
+The plan of the 1,200 MHz grade was reviewed twice by working cases
+through the requirements, the specification and the plan alone. The first
+review found G1 to G4 in a plan at 1.25 GHz (800 ps) with the port budgets
+scaled to 40% and 55% of the period, and the plan was moved to 1.2 GHz
+with the specification's budgets before any limit was written. The final
+plan, the specification's section "Speed grade 1200", was reviewed again
+before any RTL change (G5 to G12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 800 ps, with about 64 ps of setup, uncertainty and skew a stage,
+       21 of the tile's 29 stages of release 1.1 fail, 772 ps in all,
+       against about 215 ps held in the short stages. Stage 15 (807.5 ps)
+       would need 55% of its path in SLVT, and the lane stages about as
+       many SLVT cells as the cap allows.
+     - high
+     - The grade runs at 833 ps, where 14 stages of release 1.1's routed
+       tile are short by 1 to 39 ps. A trial reports per stage the failing
+       paths, their RVT cells and the SLVT cells they need, and LVT
+       replaces RVT on failing paths before any SLVT.
+     - the trial in ``runs/grade_1200.rst`` and the SLVT share at every
+       saved stage
+   * - G2
+     - The tile outline leaves about 12 um2 at 62%. A second sine and
+       cosine copy a lane (128 flip-flops, about 37 um2) gives 62.4%, and
+       carry-save balancing of stage 32 into 31 (288 flip-flops, about
+       84 um2) 63.2%.
+     - high
+     - Flavour changes, which keep the footprint, are the main lever. A
+       register that a change adds is paid for with area recovered in the
+       same tile and recorded like a clone.
+     - the utilization check at placement and the cloning record
+   * - G3
+     - Scaling the port budgets with the period assumes that the far
+       configuration source gets faster. With 490 ps kept at 800 ps the
+       configuration read arrives at 783 ps against 721 ps required, and
+       with a scaled 441 ps it would sign off and fail in the chip by up
+       to 49 ps.
+     - high
+     - The symbol and configuration ports keep 355 ps and 490 ps. The
+       configuration read and ``sym_in_valid`` are closed inside their
+       cycle.
+     - sign-off's port budgets of ``cpr_top_1200`` and the top's
+       failing path classes in ``runs/grade_1200.rst``
+   * - G4
+     - Moving the signed offset subtraction from stage 16 to 17 lets the
+       word that is in stage 16 when the offset copy changes use the new
+       offset, so 8 to 24 symbols of one output word differ from the
+       model.
+     - medium
+     - A moved operation that reads a configuration copy takes a copy
+       delayed by the same number of cycles, in the same change.
+     - ``make grade-config-case``, which commits each field in
+       mid-traffic and compares every output of both RTLs on every edge
+   * - G5
+     - The area of a netlist synthesized for 833 ps, and the sizing,
+       buffering and hold buffers of layout repair, were not budgeted. A
+       1% larger netlist gives 62.45% and 2% gives 63.1% in the 5,581 um2
+       core.
+     - high
+     - Utilization is measured at every placement against release
+       1.0's tile and held to the check's band of 59% to 65% of the core
+       rows. Synthesis for 833 ps gave 3,116 um2 against 3,058 um2 for
+       the same sources at 889 ps. The grade's tile placed at 61.5% at
+       global placement and 63.3% after repair, against 60.8% and 61.8%,
+       and routed at 64.9% against 63.5%, so the grade spends about
+       75 um2 more than the reserve of the plan, inside the band.
+     - ``make checks-tile-1200`` (utilization at placement) and the
+       utilization rows of ``runs/grade_1200.rst``
+   * - G6
+     - The plan places ``sym_in_valid`` at the south-west corner and
+       moves it nearer the middle of the west edge, while the
+       specification has it in the middle already and keeps the pins.
+     - medium
+     - In release 1.1's layout the pin stands at y = 130.14 um, the
+       middle of the 260.28 um west edge, so there is nothing to move. Its
+       paths to the input clock gates are closed by flavour changes, and
+       the top's pins keep their places.
+     - the routed top's failing path classes and sign-off's port budgets
+       of ``cpr_top_1200``
+   * - G7
+     - If the testbench clocks the power workload at 889 ps, the
+       activity per unit of time is 0.937 of the grade's, and the top's
+       drop reads about 1.64% in place of 1.75%.
+     - medium
+     - The grade's power workload runs the testbench with
+       ``+period_ns=0.833``.
+     - the grade's sign-off power and IR checks, whose workload names
+       the period
+   * - G8
+     - Balancing across the lane stages 31 to 33 multiplies every moved
+       bit by eight lanes: carry-save terms across 32 and 33 add 272
+       flip-flops, about 80 um2 against the 12 um2 left. Moving the sine
+       table into stage 30 leaves it 229 ps behind the ``phase_in``
+       budget.
+     - medium
+     - Balancing is used only at single-width cuts (stages 15 to 17),
+       and the lane stages close by flavour. No balancing was needed.
+     - the utilization check and the cloning record
+   * - G9
+     - The SLVT cap was quoted as about 6,270 in the plan and about 6,600
+       in the specification. A tile with 6,500 SLVT cells among 22,415
+       would be 29%.
+     - low
+     - The cap is 28% of the level's logic cells as ``scripts/check_slvt.py``
+       counts them in the layout, computed by the script.
+     - ``make checks-tile-1200`` and ``make checks-top-1200``
+   * - G10
+     - The stage band was given as 167 ps, where 20% of 833 ps is
+       166.6 ps, so a spread of 166.8 ps would pass.
+     - low
+     - The band is 166.6 ps, which the stage table computes from the
+       period of the constraints.
+     - ``make stage-table-1200``
+   * - G11
+     - To gain 4.83% on a stage with LVT 23% faster, 21% of its delay
+       must sit in RVT cells, not the fifth that the plan gave.
+     - low
+     - The specification gives 21%, and the per-stage shares come from
+       the trial and the routed runs.
+     - the per-stage table of ``runs/grade_1200.rst``
+   * - G12
+     - The top holds 1.1 um between the north tile row and the north
+       edge, and cells only in the 15.12 um end strips, so the
+       configuration decode cannot be placed beside the north pins.
+     - low
+     - The configuration read is closed by flavour changes on its path,
+       where the decode stands now. A region for it is needed only if
+       those fail.
+     - the routed top's failing path classes
