@@ -280,12 +280,13 @@ fourstate:
 	echo "fourstate: PASS on the RTL and both netlists"
 
 # Flat timing of the top with every tile's netlist and parasitics, in both modes
+FLAT_CONSTRAINTS ?= constraints/cpr_top
 flat-timing: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	@mkdir -p $(VERIF_DIR)/flat
 	@rm -f $(VERIF_DIR)/flat/flat_timing*.txt
 	@failed=""; \
 	for mode in func shift; do \
-	  FLAT_MODE=$$mode FLAT_SDC=constraints/cpr_top.$$mode.sdc FLAT_REPORT_DIR=$(VERIF_DIR)/flat \
+	  FLAT_MODE=$$mode FLAT_SDC=$(FLAT_CONSTRAINTS).$$mode.sdc FLAT_REPORT_DIR=$(VERIF_DIR)/flat \
 	  FLAT_TOP_NETLIST=$(VERIF_DIR)/cpr_top/final.v FLAT_TOP_SPEF=$(VERIF_DIR)/cpr_top/final.spef \
 	  FLAT_TILE_NETLIST=$(VERIF_DIR)/cpr_tile/final.v FLAT_TILE_SPEF=$(VERIF_DIR)/cpr_tile/final.spef \
 	  SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" \
@@ -308,7 +309,7 @@ clock-report: PNR_THREADS = $(VERIF_THREADS)
 clock-report: $(VERIF_DIR)/cpr_top/final.v $(VERIF_DIR)/cpr_tile/final.v
 	@mkdir -p $(CLOCK_DIR)
 	@echo "clock: layouts $(TOP_ROUTED) and $(TILE_ROUTED)"
-	@FLAT_MODE=func FLAT_SDC=constraints/cpr_top.func.sdc FLAT_REPORT_DIR=$(CLOCK_DIR) \
+	@FLAT_MODE=func FLAT_SDC=$(FLAT_CONSTRAINTS).func.sdc FLAT_REPORT_DIR=$(CLOCK_DIR) \
 	  FLAT_TOP_NETLIST=$(VERIF_DIR)/cpr_top/final.v FLAT_TOP_SPEF=$(VERIF_DIR)/cpr_top/final.spef \
 	  FLAT_TILE_NETLIST=$(VERIF_DIR)/cpr_tile/final.v FLAT_TILE_SPEF=$(VERIF_DIR)/cpr_tile/final.spef \
 	  SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" CLOCK_TOP_ROUTED=$(TOP_ROUTED) CLOCK_TILE_ROUTED=$(TILE_ROUTED) \

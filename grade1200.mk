@@ -80,7 +80,7 @@ cpr_top_1200_FINAL_FROM ?= eco
 
 define grade_rules
 $(2)/floorplan.sum: $(2)/synth.sum $(3) $(4) FORCE
-	$$(call digest,$$< flow/lib/*.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tcl) flow/$(subst _1200,,$(1))/*.tcl constraints/$(1).func.sdc $(3) $(4),$(GRADE_VT) $(GRADE_DONT_USE))
+	$$(call digest,$$< flow/lib/*.tcl flow/$(1)/setup.tcl flow/grade1200/*.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pins.tcl) flow/$(subst _1200,,$(1))/*.tcl constraints/$(1).func.sdc $(3) $(4),$(GRADE_VT) $(GRADE_DONT_USE))
 $(2)/gplace.sum: $(2)/floorplan.sum FORCE
 	$$(call digest,$$< flow/$(1)/gplace.tcl)
 $(2)/place.sum: $(2)/gplace.sum FORCE
@@ -135,7 +135,7 @@ stage-paths-1200:
 	@grep -q "^stage-paths: wrote" $(PATHS_DIR)/paths.log || { echo "stage-paths: FAIL, no table written"; exit 1; }
 	python3 scripts/stage_paths.py $(PATHS_DIR)/paths.tsv --lib-dir $(KIT_LIB_DIR) -o $(PATHS_DIR)/summary.tsv
 
-# Failing paths of a placed grade top by class, on estimated wires with ideal clocks
+# Failing paths of a grade top's stage by class
 CLASSES_STAGE ?= place
 CLASSES_DIR ?= $(BUILD)/paths_1200/top_$(CLASSES_STAGE)
 
@@ -185,6 +185,7 @@ signoff-top-1200: $(TOP_GRADE_DIR)/final.gds $(TOP_GRADE_DIR)/synth.v
 
 # Sign-off's early checks of the grade levels: the placed tile, and the top's synthesized netlist
 early-tile-1200: $(TILE_GRADE_DIR)/gplace.odb
+	python3 scripts/check_floorplan.py cpr_tile $(TILE_GRADE_DIR)/gplace.def --lef $(GRADE_LEF_FILES) $(TILE_GRADE_SETUP)
 	signoff run signoff/cpr_tile_1200.toml --early $(TILE_GRADE_DIR)/gplace.def
 
 early-top-1200: $(TOP_GRADE_DIR)/synth.v
@@ -199,3 +200,96 @@ power-sources-1200: $(TOP_GRADE_DIR)/final.odb
 .PHONY: grade-config-case
 grade-config-case: $(ECO1_DIR)/applied $(GRADE_DIR)/applied
 	python3 tests/grade1200/config_commits.py --work $(BUILD)/grade_case
+
+# Project checks on the grade's final layouts: utilization, SLVT share, floorplan, scan chains and channels
+TILE_GRADE_SETUP = --setup flow/cpr_tile/setup.tcl flow/cpr_tile_1200/setup.tcl
+TOP_GRADE_SETUP = --setup flow/cpr_top/setup.tcl flow/cpr_top_1200/setup.tcl
+.PHONY: checks-tile-1200 checks-top-1200
+checks-tile-1200: $(TILE_GRADE_DIR)/final.odb
+	python3 scripts/check_utilization.py $(TILE_GRADE_DIR)/place.def --lef $(GRADE_LEF_FILES) --target 0.62
+	python3 scripts/check_slvt.py $(TILE_GRADE_DIR)/place.def --max 0.28
+	python3 scripts/check_slvt.py $(TILE_GRADE_DIR)/final.def --max 0.28
+	python3 scripts/check_floorplan.py cpr_tile $(TILE_GRADE_DIR)/final.def --lef $(GRADE_LEF_FILES) $(TILE_GRADE_SETUP)
+
+checks-top-1200: $(TOP_GRADE_DIR)/final.odb
+	python3 scripts/check_channels.py $(TOP_GRADE_DIR)/final.def --lef $(TILE_GRADE_VIEWS) --max 10
+	python3 scripts/check_slvt.py $(TOP_GRADE_DIR)/place.def --max 0.28
+	python3 scripts/check_slvt.py $(TOP_GRADE_DIR)/final.def --max 0.28
+	python3 scripts/check_floorplan.py cpr_top $(TOP_GRADE_DIR)/final.def --lef $(GRADE_LEF_FILES) $(SRAM_LEF) $(TILE_GRADE_VIEWS) \
+	  $(TOP_GRADE_SETUP)
+
+# Stage table and cloning record of the grade tile, at 833 ps, on sign-off's parasitics of its final layout
+.PHONY: stage-table-1200 clone-record-1200
+GRADE_RECORD_ARGS = VT="$(GRADE_VT)" STAGE_DIR=$(BUILD)/stage_1200 STAGE_SDC=constraints/cpr_tile_1200.func.sdc \
+                    STAGE_PARASITICS=$(BUILD)/signoff/cpr_tile_1200/parasitics/SS.spef
+
+stage-table-1200:
+	$(MAKE) --no-print-directory stage-table $(GRADE_RECORD_ARGS) STAGE_DATABASE=$(TILE_GRADE_DIR)/final.odb \
+	  STAGE_RECORD=runs/stage_table_1200.rst
+
+clone-record-1200: $(TILE_GRADE_DIR)/synth.v
+	$(MAKE) --no-print-directory clone-record $(GRADE_RECORD_ARGS) CLONE_PLACE_DATABASE=$(TILE_GRADE_DIR)/place.odb \
+	  CLONE_PLACE_NETLIST=$(TILE_GRADE_DIR)/synth.v CLONE_FINAL_DATABASE=$(TILE_GRADE_DIR)/final.odb \
+	  CLONE_FINAL_NETLIST=$(TILE_GRADE_DIR)/synth.v CLONE_RECORD=runs/clone_record_1200.rst
+
+# The project's checks on the grade's final layouts, with the grade's own copy of the tests
+GRADE_VERIF_DIR = $(BUILD)/verif_1200
+GRADE_TESTS = $(GRADE_SOURCE_DIR)/tests
+GRADE_ROUTED = VT="$(GRADE_VT)" VERIF_DIR=$(GRADE_VERIF_DIR) TILE_ROUTED=$(TILE_GRADE_DIR)/final.odb \
+               TOP_ROUTED=$(TOP_GRADE_DIR)/final.odb
+GRADE_TILE_NETLIST = $(GRADE_VERIF_DIR)/cpr_tile/final.v
+GRADE_TOP_NETLIST = $(GRADE_VERIF_DIR)/cpr_top/final.v
+
+.PHONY: grade-netlists scan-tile-1200 scan-top-1200 fourstate-1200 sram-enables-1200 sram-enables-netlist-1200 \
+        flat-timing-1200 clock-report-1200 handoff-1200
+
+grade-netlists: $(GRADE_DIR)/applied $(TILE_GRADE_DIR)/final.odb $(TOP_GRADE_DIR)/final.odb
+	$(MAKE) --no-print-directory netlist-tile netlist-top $(GRADE_ROUTED)
+
+scan-tile-1200: grade-netlists
+	python3 $(GRADE_TESTS)/scan/scan_shift.py $(GRADE_TILE_NETLIST) --top cpr_tile --chains 4 --work $(GRADE_VERIF_DIR)/scan_tile
+
+scan-top-1200: grade-netlists
+	python3 $(GRADE_TESTS)/scan/scan_shift.py $(GRADE_TOP_NETLIST) --top cpr_top --chains 8 --lower $(GRADE_TILE_NETLIST) \
+	  --model rtl/models/fakeram7_64x256.sv --work $(GRADE_VERIF_DIR)/scan_top
+
+fourstate-1200: grade-netlists
+	@failed=""; \
+	for top in cpr_tile cpr_top; do \
+	  python3 $(GRADE_TESTS)/reset/reset_unknown.py --top $$top --rtl designs/$${top}_1200.json --work $(GRADE_VERIF_DIR)/reset_rtl_$$top \
+	    || failed="$$failed $$top-rtl"; \
+	done; \
+	python3 $(GRADE_TESTS)/reset/reset_unknown.py --top cpr_tile --netlist $(GRADE_TILE_NETLIST) --work $(GRADE_VERIF_DIR)/reset_tile \
+	  || failed="$$failed tile"; \
+	python3 $(GRADE_TESTS)/reset/reset_unknown.py --top cpr_top --netlist $(GRADE_TOP_NETLIST) --lower $(GRADE_TILE_NETLIST) \
+	  --work $(GRADE_VERIF_DIR)/reset_top || failed="$$failed top"; \
+	if [ -n "$$failed" ]; then echo "fourstate: FAIL on$$failed"; exit 1; fi; \
+	echo "fourstate: PASS on the grade's RTL and both grade netlists"
+
+sram-enables-1200: $(GRADE_DIR)/applied
+	python3 $(GRADE_TESTS)/sram/sram_enables.py --design $(TOP_GRADE_JSON) --work $(GRADE_VERIF_DIR)/sram_rtl
+
+sram-enables-netlist-1200: grade-netlists
+	python3 $(GRADE_TESTS)/sram/sram_enables.py --design $(TOP_GRADE_JSON) --netlist $(GRADE_TOP_NETLIST) --lower $(GRADE_TILE_NETLIST) \
+	  --work $(GRADE_VERIF_DIR)/sram_netlist
+
+flat-timing-1200: grade-netlists
+	$(MAKE) --no-print-directory flat-timing $(GRADE_ROUTED) FLAT_CONSTRAINTS=constraints/cpr_top_1200
+
+clock-report-1200: grade-netlists
+	$(MAKE) --no-print-directory clock-report $(GRADE_ROUTED) FLAT_CONSTRAINTS=constraints/cpr_top_1200 CLOCK_DIR=$(BUILD)/clock_1200 \
+	  CLOCK_RECORD=runs/clock_arrival_1200.rst
+
+# Views of the grade for chip integration, under the file names of the releases
+handoff-1200: $(TILE_GRADE_DIR)/final.gds $(TOP_GRADE_DIR)/final.gds views-tile-1200 grade-netlists
+	rm -rf $(BUILD)/handoff_1200 && mkdir -p $(BUILD)/handoff_1200
+	cp $(TILE_GRADE_VIEWS) $(TILE_GRADE_LIBS) $(TILE_GRADE_TYPICAL_LIB) $(BUILD)/handoff_1200/
+	for level in cpr_tile cpr_top; do \
+	  cp $(BUILD)/$${level}_1200/final.gds $(BUILD)/handoff_1200/$$level.gds; \
+	  cp $(GRADE_VERIF_DIR)/$$level/final.v $(BUILD)/handoff_1200/$$level.v; \
+	  for corner in SS TT FF; do cp $(GRADE_VERIF_DIR)/$$level/final.spef $(BUILD)/handoff_1200/$${level}_$$corner.spef; done; \
+	  cp constraints/$${level}_1200.func.sdc $(BUILD)/handoff_1200/$$level.func.sdc; \
+	  cp constraints/$${level}_1200.shift.sdc $(BUILD)/handoff_1200/$$level.shift.sdc; \
+	done
+	@ls $(BUILD)/handoff_1200
+	@echo "handoff: grade 1200 views in $(BUILD)/handoff_1200"

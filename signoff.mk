@@ -27,7 +27,7 @@ release:
 	scripts/release_steps.sh
 
 # Views that chip integration takes: tile LEF, GDS and Liberty; netlists, parasitics and constraints of both levels,
-# of release 1.0 and then of ECO 1.
+# of release 1.0, then of ECO 1 and of the 1,200 MHz grade.
 # The kit has one set of extraction rules, so one extraction gives the parasitics of every corner.
 handoff: $(cpr_tile_DIR)/final.gds $(cpr_top_DIR)/final.gds views-tile
 	$(MAKE) netlist-tile netlist-top TILE_ROUTED=$(cpr_tile_DIR)/final.odb TOP_ROUTED=$(cpr_top_DIR)/final.odb
@@ -42,3 +42,4 @@ handoff: $(cpr_tile_DIR)/final.gds $(cpr_top_DIR)/final.gds views-tile
 	@ls $(HANDOFF_DIR)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	$(MAKE) --no-print-directory handoff-eco1
+	$(MAKE) --no-print-directory handoff-1200

@@ -46,11 +46,15 @@ def check(condition, message):
         failures.append(message)
 
 
-def flow_settings(level):
-    path = Path(__file__).resolve().parent.parent / "flow" / level / "setup.tcl"
-    if not path.exists():
-        sys.exit(f"floorplan: FAIL, no flow settings at {path}")
-    return dict(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", path.read_text(), re.M))
+def flow_settings(level, files):
+    """Settings of the flow's setup files, a later file overriding an earlier one."""
+    paths = [Path(name) for name in files] or [Path(__file__).resolve().parent.parent / "flow" / level / "setup.tcl"]
+    settings = {}
+    for path in paths:
+        if not path.exists():
+            sys.exit(f"floorplan: FAIL, no flow settings at {path}")
+        settings.update(re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", path.read_text(), re.M))
+    return settings
 
 
 def bit_index(name):
@@ -272,11 +276,12 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--setup", nargs="+", default=[], help="setup files of the flow, in the order it reads them")
     args = parser.parse_args()
 
     targets = TARGETS[args.level]
     print(f"floorplan: {args.level} from {args.def_file}")
-    settings = flow_settings(args.level)
+    settings = flow_settings(args.level, args.setup)
     for name, wanted in targets["settings"].items():
         check(settings.get(name) == wanted, f"setting {name} = {settings.get(name)}, target {wanted}")
 
