@@ -1,0 +1,67 @@
+# Threshold flavours of a grade level
+
+# Count the logic cells of each flavour, leaving out fill, decap and taps
+proc vt_counts {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach instance [[ord::get_db_block] getInsts] {
+        set master [[$instance getMaster] getName]
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} { dict incr counts $tag }
+    }
+    return $counts
+}
+
+# Report the SLVT share with every saved stage
+rename save_stage save_stage_without_vt
+proc save_stage {stage} {
+    save_stage_without_vt $stage
+    set counts [vt_counts]
+    set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+    puts [format "stage: %s %s LVT %d RVT %d SLVT %d of %d cells, SLVT share %.2f%%" $::env(LEVEL) $stage \
+        [dict get $counts L] [dict get $counts R] [dict get $counts SL] $total [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# Swap cells of the worst failing path to SLVT, the slowest first, until no path fails or a path has no cell left
+# to swap. The stock repair, given SLVT, also swapped cells on paths that met (1,348 cells for 17 failing ends).
+proc repair_with_slvt {{limit 500}} {
+    set swapped 0
+    while {$swapped < $limit} {
+        set ends [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0]
+        if {[llength $ends] == 0} break
+        set end [lindex $ends 0]
+
+        # Take the path's cell with the longest delay that has an SLVT twin
+        set best ""
+        set longest 0.0
+        set previous ""
+        set previous_arrival 0.0
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {![$pin is_top_level_port]} {
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {$name eq $previous && $arrival - $previous_arrival > $longest} {
+                    set master [get_property $cell ref_name]
+                    if {[regexp {^(\w+)_ASAP7_75t_(L|R)$} $master -> base]
+                        && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""} {
+                        set best $name
+                        set twin ${base}_ASAP7_75t_SL
+                        set longest [expr {$arrival - $previous_arrival}]
+                    }
+                }
+                set previous $name
+            } else {
+                set previous ""
+            }
+            set previous_arrival $arrival
+        }
+        if {$best eq ""} {
+            puts "stage: $::env(LEVEL) SLVT repair: [get_full_name [get_property $end endpoint]] keeps [format %.1f [get_property $end slack]] ps with no cell left to swap"
+            break
+        }
+        replace_cell $best $twin
+        incr swapped
+    }
+    puts [format "stage: %s SLVT repair swapped %d cells to SLVT, worst setup slack %.1f ps" $::env(LEVEL) $swapped [worst_slack -max]]
+}
