@@ -18,6 +18,9 @@ grade_env = LIB_FILES="$(foreach vt,$(1),$(call slow_libs,$(vt)))" \
             TYPICAL_LIB_FILES="$(foreach vt,$(1),$(call typical_libs,$(vt)))" \
             LEF_FILES="$(TECH_LEF) $(foreach vt,$(1),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)" \
             VT_TAGS="$(foreach vt,$(1),$(call vt_tag,$(vt)))" PRIMARY_TAG=$(call vt_tag,$(firstword $(1)))
+# Layout of the grade runs on 7 threads, so that it fits beside release 1.0's layout on 8, and repeats exactly
+GRADE_PNR_THREADS = 7
+
 GRADE_LEF_FILES = $(TECH_LEF) $(foreach vt,$(GRADE_VT),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 GRADE_CELL_GDS = $(foreach vt,$(GRADE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
@@ -102,13 +105,14 @@ $(2)/route.odb: $(2)/route.sum | $(2)/cts.odb
 $(2)/eco.odb: $(2)/eco.sum | $(2)/route.odb
 $(2)/final.odb: $(2)/final.sum | $(2)/$$($(1)_FINAL_FROM).odb
 
+$(foreach stage,$(GRADE_STAGES),$(2)/$(stage).odb): PNR_THREADS = $(GRADE_PNR_THREADS)
 $(foreach stage,$(GRADE_STAGES),$(2)/$(stage).odb):
 	@echo "layout: $(1) $$(basename $$(notdir $$@))"
 	@mkdir -p $(2)/reports
 	@$(call grade_env,$(GRADE_VT)) DONT_USE_CELLS="$(GRADE_DONT_USE)" \
 	LEVEL=$(1) STAGE=$$(basename $$(notdir $$@)) BUILD_DIR=$(2) FINAL_FROM=$$($(1)_FINAL_FROM) \
 	SDC_FILE=constraints/$(1).func.sdc MACRO_LEF_FILES="$(3)" MACRO_LIB_FILES="$(4)" \
-	$(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $$(basename $$@).log | grep --line-buffered "^stage:" || { tail -30 $$(basename $$@).log; exit 1; }
+	$$(PNR_RUN) flow/lib/stage.tcl 2>&1 | tee $$(basename $$@).log | grep --line-buffered "^stage:" || { tail -30 $$(basename $$@).log; exit 1; }
 endef
 
 $(eval $(call grade_rules,cpr_tile_1200,$(TILE_GRADE_DIR),,))
@@ -138,6 +142,7 @@ stage-paths-1200:
 # Failing paths of a grade top's stage by class
 CLASSES_STAGE ?= place
 CLASSES_DIR ?= $(BUILD)/paths_1200/top_$(CLASSES_STAGE)
+CLASSES_SPEF ?= $(BUILD)/signoff/cpr_top_1200/parasitics/SS.spef
 
 .PHONY: path-classes-1200
 path-classes-1200: PNR_THREADS = 4
@@ -145,7 +150,7 @@ path-classes-1200:
 	@mkdir -p $(CLASSES_DIR)
 	@$(call grade_env,$(GRADE_VT)) DONT_USE_CELLS="$(GRADE_DONT_USE)" SDC_FILE=constraints/cpr_top_1200.func.sdc \
 	MACRO_LEF_FILES="$(TOP_GRADE_MACRO_LEFS)" MACRO_LIB_FILES="$(TOP_GRADE_MACRO_LIBS)" \
-	CLASSES_DATABASE=$(TOP_GRADE_DIR)/$(CLASSES_STAGE).odb CLASSES_TABLE=$(CLASSES_DIR)/classes.tsv \
+	CLASSES_DATABASE=$(TOP_GRADE_DIR)/$(CLASSES_STAGE).odb CLASSES_TABLE=$(CLASSES_DIR)/classes.tsv CLASSES_SPEF=$(CLASSES_SPEF) \
 	$(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(CLASSES_DIR)/classes.log | grep --line-buffered "^path-classes:" \
 	  || { tail -20 $(CLASSES_DIR)/classes.log; exit 1; }
 	@grep -q "^path-classes: .* wrote" $(CLASSES_DIR)/classes.log || { echo "path-classes: FAIL, no table written"; exit 1; }
@@ -163,6 +168,7 @@ final-tile-1200: $(TILE_GRADE_DIR)/final.gds
 final-top-1200: $(TOP_GRADE_DIR)/final.gds
 
 # Views of the grade tile for its top, one corner a session
+$(TILE_GRADE_VIEWS) $(TILE_GRADE_LIBS) $(TILE_GRADE_TYPICAL_LIB): PNR_THREADS = $(GRADE_PNR_THREADS)
 $(TILE_GRADE_VIEWS) $(TILE_GRADE_LIBS) $(TILE_GRADE_TYPICAL_LIB) &: $(TILE_GRADE_DIR)/final.odb flow/cpr_tile/views.tcl flow/cpr_tile_1200/views.tcl
 	@for corner in slow fast typical; do \
 	  echo "views: cpr_tile_1200 $$corner"; \
@@ -201,7 +207,8 @@ power-sources-1200: $(TOP_GRADE_DIR)/final.odb
 grade-config-case: $(ECO1_DIR)/applied $(GRADE_DIR)/applied
 	python3 tests/grade1200/config_commits.py --work $(BUILD)/grade_case
 
-# Project checks on the grade's final layouts: utilization, SLVT share, floorplan, scan chains and channels
+# Project checks on the grade's final layouts: utilization, SLVT share, floorplan, scan chains, channels, and the
+# top's pins at release 1.1's places
 TILE_GRADE_SETUP = --setup flow/cpr_tile/setup.tcl flow/cpr_tile_1200/setup.tcl
 TOP_GRADE_SETUP = --setup flow/cpr_top/setup.tcl flow/cpr_top_1200/setup.tcl
 .PHONY: checks-tile-1200 checks-top-1200
@@ -211,7 +218,8 @@ checks-tile-1200: $(TILE_GRADE_DIR)/final.odb
 	python3 scripts/check_slvt.py $(TILE_GRADE_DIR)/final.def --max 0.28
 	python3 scripts/check_floorplan.py cpr_tile $(TILE_GRADE_DIR)/final.def --lef $(GRADE_LEF_FILES) $(TILE_GRADE_SETUP)
 
-checks-top-1200: $(TOP_GRADE_DIR)/final.odb
+checks-top-1200: $(TOP_GRADE_DIR)/final.odb $(TOP_ECO1_DIR)/final.odb
+	python3 scripts/pin_moves.py $(TOP_ECO1_DIR)/final.def $(TOP_GRADE_DIR)/final.def
 	python3 scripts/check_channels.py $(TOP_GRADE_DIR)/final.def --lef $(TILE_GRADE_VIEWS) --max 10
 	python3 scripts/check_slvt.py $(TOP_GRADE_DIR)/place.def --max 0.28
 	python3 scripts/check_slvt.py $(TOP_GRADE_DIR)/final.def --max 0.28
@@ -293,3 +301,14 @@ handoff-1200: $(TILE_GRADE_DIR)/final.gds $(TOP_GRADE_DIR)/final.gds views-tile-
 	done
 	@ls $(BUILD)/handoff_1200
 	@echo "handoff: grade 1200 views in $(BUILD)/handoff_1200"
+
+# The rebuilt layouts of releases 1.0 and 1.1, byte for byte those of release 1.1's release run
+.PHONY: release-defs
+release-defs:
+	grep -v '^#' runs/release_1_1_defs.sha256 | sha256sum -c
+
+# Pictures of the grade's final layouts
+.PHONY: pictures-1200
+runs/cpr_tile_1200_layout.png: PICTURE_LEFS = $(GRADE_LEF_FILES)
+runs/cpr_top_1200_layout.png: PICTURE_LEFS = $(GRADE_LEF_FILES) $(SRAM_LEF) $(TILE_GRADE_VIEWS)
+pictures-1200: runs/cpr_tile_1200_layout.png runs/cpr_top_1200_layout.png

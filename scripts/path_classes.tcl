@@ -1,4 +1,4 @@
-# Failing paths of a placed level by class
+# Failing paths of a level by class
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]/flow
 source $flow_dir/lib/kit.tcl
@@ -18,9 +18,33 @@ if {![file exists $database]} {
 }
 read_views slow
 read_db $database
-read_constraints
-estimate_parasitics -placement
-progress "read $database on estimated wires with ideal clocks, constraints $::env(SDC_FILE)"
+
+# Time a placement with ideal clocks, a stage behind the tree with propagated clocks, on estimated wires before
+# routing and extracted ones after it
+set stage [file rootname [file tail $database]]
+if {$stage in {floorplan gplace place}} {
+    read_constraints
+    estimate_parasitics -placement
+    set timing "estimated wires with ideal clocks"
+} else {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {$stage eq "cts"} {
+        estimate_parasitics -placement
+        set timing "estimated wires with the clock tree"
+    } else {
+        set spef [expr {[info exists ::env(CLASSES_SPEF)] ? $::env(CLASSES_SPEF) : ""}]
+        if {$spef eq "" || ![file exists $spef]} {
+            progress "FAIL: a routed stage is timed on sign-off's parasitics of the same layout, and CLASSES_SPEF names none"
+            exit 1
+        }
+        read_spef $spef
+        set timing "the parasitics of $spef with the clock tree"
+    }
+}
+progress "read $database on $timing, constraints $::env(SDC_FILE)"
 
 # Class of a path end: a port by its bus, a tile's pin, or the unit that holds the register
 proc end_class {pin} {
