@@ -45,7 +45,7 @@
     ],
     "seconds": 4,
     "plusargs": [
-      "+case=workload +sustained +cases=build/grade1200/src/tests/cases",
+      "+case=workload +sustained +period_ns=0.833 +cases=build/grade1200/src/tests/cases",
       "+case=reset +cases=build/grade1200/src/tests/cases",
       "+case=gaps +cases=build/grade1200/src/tests/cases",
       "+case=config +cases=build/grade1200/src/tests/cases",
