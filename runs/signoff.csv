@@ -16,6 +16,23 @@ cpr_tile,setup_slack_ns,0.018333
 cpr_tile,synth_cells,22415
 cpr_tile,timed_endpoints,14892
 cpr_tile,wire_length_um,90851.6
+cpr_tile_1200,bench_cycles,376
+cpr_tile_1200,bench_latency_cycles,35
+cpr_tile_1200,bench_steady_end_ns,282.387
+cpr_tile_1200,bench_steady_start_ns,36.652
+cpr_tile_1200,bench_symbols_per_cycle,64
+cpr_tile_1200,cell_area_um2,3600.94
+cpr_tile_1200,core_area_um2,5583.91
+cpr_tile_1200,die_area_um2,5930.79
+cpr_tile_1200,excepted_endpoints,0
+cpr_tile_1200,exceptions,2
+cpr_tile_1200,hold_slack_ns,0.004778
+cpr_tile_1200,period_ns,0.833
+cpr_tile_1200,power_mw,20.5777
+cpr_tile_1200,setup_slack_ns,0.016715
+cpr_tile_1200,synth_cells,23043
+cpr_tile_1200,timed_endpoints,14946
+cpr_tile_1200,wire_length_um,92599.6
 cpr_tile_eco1,bench_cycles,376
 cpr_tile_eco1,bench_latency_cycles,35
 cpr_tile_eco1,bench_steady_end_ns,301.371
