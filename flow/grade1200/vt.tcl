@@ -21,14 +21,21 @@ proc save_stage {stage} {
         [dict get $counts L] [dict get $counts R] [dict get $counts SL] $total [expr {100.0 * [dict get $counts SL] / $total}]]
 }
 
-# Swap cells of the worst failing path to SLVT, the slowest first, until no path fails or a path has no cell left
-# to swap. The stock repair, given SLVT, also swapped cells on paths that met (1,348 cells for 17 failing ends).
-proc repair_with_slvt {{limit 500}} {
+# Swap cells of the worst path under the margin to SLVT, the slowest first, until no path is under it. A path with
+# no cell left to swap is reported and passed over. The stock repair, given SLVT, also swapped cells on paths that
+# met (1,348 cells for 17 failing ends).
+proc repair_with_slvt {{margin 0} {limit 2000}} {
     set swapped 0
+    set kept {}
     while {$swapped < $limit} {
-        set ends [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0]
-        if {[llength $ends] == 0} break
-        set end [lindex $ends 0]
+        set end ""
+        foreach candidate [find_timing_paths -path_delay max -group_path_count [expr {[llength $kept] + 1}] -slack_max $margin] {
+            if {[get_full_name [get_property $candidate endpoint]] ni $kept} {
+                set end $candidate
+                break
+            }
+        }
+        if {$end eq ""} break
 
         # Take the path's cell with the longest delay that has an SLVT twin
         set best ""
@@ -57,11 +64,14 @@ proc repair_with_slvt {{limit 500}} {
             set previous_arrival $arrival
         }
         if {$best eq ""} {
-            puts "stage: $::env(LEVEL) SLVT repair: [get_full_name [get_property $end endpoint]] keeps [format %.1f [get_property $end slack]] ps with no cell left to swap"
-            break
+            set finish [get_full_name [get_property $end endpoint]]
+            puts [format "stage: %s SLVT repair: %s keeps %.1f ps with no cell left to swap" $::env(LEVEL) $finish [get_property $end slack]]
+            lappend kept $finish
+            continue
         }
         replace_cell $best $twin
         incr swapped
     }
-    puts [format "stage: %s SLVT repair swapped %d cells to SLVT, worst setup slack %.1f ps" $::env(LEVEL) $swapped [worst_slack -max]]
+    puts [format "stage: %s SLVT repair to %.1f ps swapped %d cells to SLVT, worst setup slack %.1f ps" $::env(LEVEL) $margin \
+        $swapped [worst_slack -max]]
 }
