@@ -47,11 +47,19 @@ step eco1-cases make eco1-cases-check
 step signoff-tile-eco1 signoff run signoff/cpr_tile_eco1.toml --only lock,design,bench --out build/ci/signoff_tile_eco1
 step signoff-top-eco1 signoff run signoff/cpr_top_eco1.toml --only lock,design,bench --out build/ci/signoff_top_eco1
 
+# Speed grade 1200: the grade's sources, its bench at both levels, and the case of configuration commits
+step grade-sources make grade-sources
+step signoff-tile-1200 signoff run signoff/cpr_tile_1200.toml --only lock,design,bench --out build/ci/signoff_tile_1200
+step signoff-top-1200 signoff run signoff/cpr_top_1200.toml --only lock,design,bench --out build/ci/signoff_top_1200
+step grade-config-case make grade-config-case
+
 # Sign-off's early checks of both levels
 step early-tile make early-tile
 step early-top make early-top
 step early-tile-eco1 make early-tile-eco1
 step early-top-eco1 make early-top-eco1
+step early-tile-1200 make early-tile-1200
+step early-top-1200 make early-top-1200
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 
 jobs=${RELEASE_JOBS:-8}
 seeds=${RELEASE_DRC_SEEDS:-"2 3"}
-tile=${RELEASE_TILE:-cpr_tile_eco1}
-top=${RELEASE_TOP:-cpr_top_eco1}
+tile=${RELEASE_TILE:-cpr_tile_1200}
+top=${RELEASE_TOP:-cpr_top_1200}
 passed=0
 failed=0
 failures=()
