@@ -319,3 +319,130 @@ read multiplexer into ``u_config.cfg_out_data[7]``. The path from
 ``sym_in_valid`` to the tiles' input clock gates, the plan's second class,
 does not fail with ideal clocks. It is judged again behind the clock tree,
 where the tiles' gates are reached through the tile's timing view.
+
+Closure runs
+------------
+
+Each run below rebuilt both grade levels from synthesis with the grade's
+flow of the commit that it names or, for runs stopped early, with the
+change that it describes on top of the run before.
+
+Run 1: release 1.0's flow at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run took the trial's flow through the clock tree, routing and the
+top's timing ECO unchanged, with SLVT kept out (commit 5eb5c58, the grade's
+top reading the grade tile's views). Layout repair swapped RVT to LVT where
+paths failed, which is the plan's second lever.
+
+The tile closed with no SLVT cell. The top missed only the configuration
+read, through every stage:
+
+=============== =================== ================== ===================
+Stage           Tile setup, SS (ps) Top setup, SS (ps) Top failing class
+=============== =================== ================== ===================
+placement       +40.6               +27.6              --
+clock tree      +15.0               -16.7              configuration read
+detailed route  +9.7                -5.0               configuration read
+top ECO, final  +9.7                -4.9               configuration read
+=============== =================== ================== ===================
+
+The worst path behind the clock tree, from the flow's report::
+
+    cfg_in_data[5] (in)                    arrival  884.1  input external delay 490 ps
+    rebuffer1681/Y (BUFx12f_ASAP7_75t_L)             922.5
+    remap39087/Y (NAND3x2_ASAP7_75t_L)              1032.2
+    _27411_/Y (OA331x1_ASAP7_75t_L)                 1131.2
+    u_config.cfg_out_data[12]$_DFF_P_/D             1142.4  required 1125.7
+                                                             slack -16.7
+
+The capture register is clocked at 334.9 ps, 59 ps ahead of the mean
+arrival of 394.1 ps from which the 490 ps budget counts, and the cells of
+the path are all LVT. On the slow corner alone (``make path-classes-1200
+CLASSES_STAGE=cts``) 15 ends of this class failed by up to 13.0 ps, and two
+ends from ``sym_in_valid`` to the input clock gates ``g_input[2]`` by
+4.5 ps. Routing repair closed the second class and brought the first to
+-4.9 ps over four ends (``cfg_out_data[12]``, ``[10]``, ``[13]``, ``[15]``).
+The tile's routed utilization was 64.9%, against 63.5% for release 1.0's.
+
+Runs 2 and 3: the stock repair with SLVT, stopped at the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the failing path was LVT throughout, the next lever was SLVT. Run 2
+allowed SLVT in one extra pass of the top's setup repair behind the clock
+tree, restricted to flavour swaps (``-sequence vt_swap``) at the top's
+setup margin of 15 ps. It swapped 1,517 cells to SLVT (3.7% of the top) for
+17 failing ends, and gave +20.8 ps. Run 3 aimed the pass at zero slack and
+still swapped 1,348 cells, because the repair takes in every path within
+its own reserve, about 1% of the period. Both were stopped at the clock
+tree: the share was far under the cap, but almost all of those cells sat
+on paths that met.
+
+Run 4: SLVT on the failing paths alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_with_slvt`` (``flow/grade1200/vt.tcl``) swaps the slowest cell
+that has an SLVT twin on the worst failing path, times again, and repeats
+until no path fails. It swapped 35 cells and left the top at 0.0 ps behind
+the clock tree. Fill then stopped the route stage (``DPL-0050``, no filler
+for the SLVT implant), because the grade's setup had limited fill to LVT
+and RVT so that the SLVT share would count logic alone. The share check
+already leaves fill out, so the fill list went back to every flavour in
+use.
+
+Run 5: routing that did not close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With fill in every flavour, the top reached its final stage at +6.7 ps
+setup and +12.7 ps hold in the flow's own timing, with 25 SLVT cells.
+Its detailed routing had not closed, however: 4,657 violations were left
+after the route stage and 2,024 after the ECO stage, where release 1.1's
+top routed to none. The router gave the cause::
+
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (9024 to 6340 in 16 passes).
+    Cure: fewer wires over blocks (most over u_column2.u_bank_a.u_macro) ...
+    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill,
+    up to 149% near (377.3, 54.7) um.
+
+Of the 2,024 violations left, 1,476 were on M6 and 197 on M4, in two bands
+over the SRAM rows (y = 58 to 72 um and 185 to 202 um) at the macros' edges
+(x = 318, 344 to 348, 375 to 379 and 401 to 406 um around column 1's
+macros at 317.5 to 350.7 um and 374.7 to 408.0 um). Each SRAM carries its
+own grid of M5 and M6 straps, and the global router filled the tracks
+between them with the register column's buses. Global routing reported the
+same crowding for release 1.1's top, whose detailed routing closed, so the
+grade's slightly higher demand (M6 at 26.6% against 25.8%) was enough to
+tip it. The extraction of the unclosed layout also failed
+(``RCX-0577``, 973 nets touching others), so the grade's netlists could not
+be written from it.
+
+Run 6: M5 and M6 halved over the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade top's route and ECO stages halve the global router's capacity of
+M5 and M6 over each SRAM (``set_global_routing_region_adjustment``), so
+that the buses go round the macros on M7 and through the spine. Detailed
+routing then closed in the route stage (7,120 violations at the first pass,
+0 at the end) and again in the ECO stage. The longer buses cost setup: the
+route stage ended at -40.4 ps on output port paths
+(``g_output[7].word[102]`` to ``sym_out_data[998]``), and the ECO stage's
+LVT repair brought the top to -7.4 ps, with the configuration read (5 ends)
+and a few output paths left.
+
+Runs 7 and 8: SLVT in the top's ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 7 swapped the failing paths of the ECO stage to SLVT after its LVT
+repair (113 cells, 124 SLVT cells in the top) and routed clean, at -1.2 ps
+on one output path in the flow's timing. Sign-off's slack check on that
+layout (``--only slack,electrical``) found the configuration read 5.7 ps
+worse than the flow did:
+
+    fail setup/func/SS: -0.005057 ns (at least 0), cfg_in_data[1] to
+    u_config.cfg_out_data[0]$_DFF_P_/D; 5 of 19567 endpoints miss, by 0.01356 ns in all
+
+Sign-off counts the 490 ps budget from a reference register that it finds
+12.7 ps later than the one that the flow found with both corners loaded.
+Run 8 therefore swaps to SLVT every path under 10 ps in the ECO stage
+(``repair_with_slvt 10``): the 5.7 ps of that offset, the 1.2 ps that
+routing the swapped cells cost, and about 3 ps to spare.
