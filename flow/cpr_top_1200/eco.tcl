@@ -23,6 +23,10 @@ repair_timing -setup -setup_margin $setup_margin
 # Sign-off timed the configuration read 5.7 ps worse than this stage, whose reference register for the port
 # budgets arrives 12.7 ps earlier, and routing the swapped cells cost another 1.2 ps.
 repair_with_slvt 10
+
+# Give the symbol outputs 25 ps. Flat timing counts their 355 ps from a tile register that the clock reaches 19.5 ps
+# before this stage's reference register, and found sym_out_data[928] at -10.2 ps where this stage had +9.3 ps.
+repair_with_slvt 25 [get_ports sym_out_*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

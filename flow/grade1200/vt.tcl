@@ -21,15 +21,16 @@ proc save_stage {stage} {
         [dict get $counts L] [dict get $counts R] [dict get $counts SL] $total [expr {100.0 * [dict get $counts SL] / $total}]]
 }
 
-# Swap cells of the worst path under the margin to SLVT, the slowest first, until no path is under it. A path with
-# no cell left to swap is reported and passed over. The stock repair, given SLVT, also swapped cells on paths that
+# Swap cells of the worst path under the margin, into the given ends or any, to SLVT, the slowest first, until no
+# path is under it. A path with no cell left to swap is reported and passed over. The stock repair, given SLVT, also swapped cells on paths that
 # met (1,348 cells for 17 failing ends).
-proc repair_with_slvt {{margin 0} {limit 2000}} {
+proc repair_with_slvt {{margin 0} {ends {}} {limit 2000}} {
     set swapped 0
     set kept {}
+    set to [expr {[llength $ends] ? [list -to $ends] : {}}]
     while {$swapped < $limit} {
         set end ""
-        foreach candidate [find_timing_paths -path_delay max -group_path_count [expr {[llength $kept] + 1}] -slack_max $margin] {
+        foreach candidate [find_timing_paths -path_delay max {*}$to -group_path_count [expr {[llength $kept] + 1}] -slack_max $margin] {
             if {[get_full_name [get_property $candidate endpoint]] ni $kept} {
                 set end $candidate
                 break
