@@ -275,7 +275,8 @@ fourstate-1200: grade-netlists
 	echo "fourstate: PASS on the grade's RTL and both grade netlists"
 
 sram-enables-1200: $(GRADE_DIR)/applied
-	python3 $(GRADE_TESTS)/sram/sram_enables.py --design $(TOP_GRADE_JSON) --work $(GRADE_VERIF_DIR)/sram_rtl
+	python3 $(GRADE_TESTS)/sram/sram_enables.py --design $(TOP_GRADE_JSON) --work $(GRADE_VERIF_DIR)/sram_rtl \
+	  $(foreach case,$(SRAM_CASES),--case $(case))
 
 sram-enables-netlist-1200: grade-netlists
 	python3 $(GRADE_TESTS)/sram/sram_enables.py --design $(TOP_GRADE_JSON) --netlist $(GRADE_TOP_NETLIST) --lower $(GRADE_TILE_NETLIST) \

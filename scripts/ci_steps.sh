@@ -52,6 +52,7 @@ step grade-sources make grade-sources
 step signoff-tile-1200 signoff run signoff/cpr_tile_1200.toml --only lock,design,bench --out build/ci/signoff_tile_1200
 step signoff-top-1200 signoff run signoff/cpr_top_1200.toml --only lock,design,bench --out build/ci/signoff_top_1200
 step grade-config-case make grade-config-case
+step faults-top-1200 signoff run signoff/cpr_top_1200.toml --only faults --out build/ci/faults_top_1200
 
 # Sign-off's early checks of both levels
 step early-tile make early-tile

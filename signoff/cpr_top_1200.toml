@@ -65,3 +65,18 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # each tile draws its own sign-off run's power at the typical corner, which the top's grid carries too
 macro_mw.cpr_tile = 20.6
+
+# The delay buffer's enable rule is checked by the project's own test, with the enable checker bound to each
+# macro, since the bench may not reach inside the design. Each fault is applied to release 1.0's RTL, from which
+# make copies release 1.1's sources and the grade's again, and is a surviving mutant of release 1.0's top.
+[[fault]]
+name = "sram_enable_in_reset"
+patch = "tests/faults/sram_enable_in_reset.patch"
+command = "make sram-enables-1200 SRAM_CASES=reset"
+says = "rule: no macro is enabled while the block is in reset"
+
+[[fault]]
+name = "sram_enable_idle_slot"
+patch = "tests/faults/sram_enable_idle_slot.patch"
+command = "make sram-enables-1200 SRAM_CASES=gaps"
+says = "rule: a macro is enabled only for a valid symbol word"
