@@ -49,6 +49,11 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 36  top ECO  44d77cc sign-off: PASS, no record written  +34.5    0     +10.1 0        0      52.0% release_1_1.rst
 37  tile ECO 44d77cc release: PASS                      +18.2    0     +1.6  0        0      63.7% release_1_1.rst
 38  top ECO  44d77cc release: PASS                      +34.5    0     +10.1 0        0      52.0% release_1_1.rst
+39  tile 1.2 5eb5c58 sign-off: FAIL (power workload)    +16.7    0     +4.8  0        0      64.9% grade_1200.rst
+40  tile 1.2 3c2162a sign-off: PASS, recorded           +16.7    0     +4.8  0        0      64.9% grade_1200.rst
+41  top 1.2  0430616 sign-off: FAIL (levels)            +7.3     0     +12.6 0        0      52.1% grade_1200.rst
+42  tile 1.2 0430616 sign-off: PASS, recorded           +16.7    0     +4.8  0        0      64.9% grade_1200.rst
+43  top 1.2  ffb341c sign-off: PASS, recorded           +7.3     0     +12.6 0        0      52.1% grade_1200.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -116,3 +121,13 @@ committed record of rows 19, 20, 29 and 30, and rows 37 and 38 are
 those of rows 23, 24, 29 and 30. The ECO tile's four further DRC draws
 (seeds 4 to 7, with the commands that ``make eco1-drc-extra`` now runs)
 ran in the same clone beside the tops' sign-off and passed.
+
+Rows 39 to 43 are the 1,200 MHz grade (levels ``cpr_tile_1200`` and
+``cpr_top_1200``), recorded in ``runs/grade_1200.rst`` with the layout runs
+that led to them. Row 39 ran on the layout of the grade's first closure run
+and failed only on a power workload that named no run of the testbench,
+and on the record, which it did not write. Rows 40 to 43 ran on the final
+layouts. Row 41 failed only the levels check, since the tile's GDS had been
+merged again after row 40; the DEF was the same. Rows 42 and 43 are the
+closing runs, the tile and then the top.
+
