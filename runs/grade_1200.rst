@@ -364,6 +364,9 @@ ends from ``sym_in_valid`` to the input clock gates ``g_input[2]`` by
 4.5 ps. Routing repair closed the second class and brought the first to
 -4.9 ps over four ends (``cfg_out_data[12]``, ``[10]``, ``[13]``, ``[15]``).
 The tile's routed utilization was 64.9%, against 63.5% for release 1.0's.
+The top's detailed routing did not close in this run either (4,902
+violations left by the route stage and 3,107 by the ECO stage), which was
+only read in run 5.
 
 Runs 2 and 3: the stock repair with SLVT, stopped at the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,9 +398,9 @@ Run 5: routing that did not close
 
 With fill in every flavour, the top reached its final stage at +6.7 ps
 setup and +12.7 ps hold in the flow's own timing, with 25 SLVT cells.
-Its detailed routing had not closed, however: 4,657 violations were left
-after the route stage and 2,024 after the ECO stage, where release 1.1's
-top routed to none. The router gave the cause::
+Its detailed routing had not closed, however, as in run 1: 4,657
+violations were left after the route stage and 2,024 after the ECO stage,
+where release 1.1's top routed to none. The router gave the cause::
 
     [INFO DRT-9984] Why: the count falls too slowly to reach 0 (9024 to 6340 in 16 passes).
     Cure: fewer wires over blocks (most over u_column2.u_bank_a.u_macro) ...
@@ -446,3 +449,129 @@ Sign-off counts the 490 ps budget from a reference register that it finds
 Run 8 therefore swaps to SLVT every path under 10 ps in the ECO stage
 (``repair_with_slvt 10``): the 5.7 ps of that offset, the 1.2 ps that
 routing the swapped cells cost, and about 3 ps to spare.
+
+Run 9: SLVT margin for the symbol outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 8 routed clean and signed off at +6.0 ps in sign-off's slack check,
+with 360 SLVT cells in the top. Flat timing of the block with every tile's
+netlist (``make flat-timing-1200``) then failed on the symbol outputs::
+
+    whole design  slow  setup  -10.2  -177.4  g_output[7].word[42]$_DFF_P_/QN -> sym_out_data[938]
+
+Flat timing counts the 355 ps output budget from the register nearest the
+mean arrival of all the block's registers, most of them inside the tiles
+(``u_tile1/rotator[5].lane.sine_copy[6]`` at 312.2 ps), where the top's
+ECO stage counts it from one of the top's own registers, 19.5 ps later.
+The same path had +9.3 ps in the ECO stage's timing. 146 symbol outputs
+were under 25 ps there. Run 9 adds a second SLVT pass in the ECO stage
+that swaps every path into ``sym_out_*`` under 25 ps
+(``repair_with_slvt 25 [get_ports sym_out_*]``), which brought the top to
+891 SLVT cells (1.96%) and flat timing to +9.7 ps setup and +9.6 ps hold.
+
+Final layouts and sign-off
+--------------------------
+
+The closing runs signed off both grade levels on the layouts of run 9
+(commit 0430616), the tile first, each with ``--record``. The first top
+run failed only the levels check, because the tile's GDS had been merged
+again after the tile's own run (the merge is not byte for byte, though the
+DEF was), so both were run again, tile and then top.
+
+================================ ================ ================
+Figure                           cpr_tile_1200    cpr_top_1200
+================================ ================ ================
+Setup slack, SS, functional      +16.7 ps         +7.3 ps
+Hold slack, FF (both modes)      +4.8 ps          +12.6 ps
+Setup slack, SS, scan shift      +7.58 ns         +0.82 ns
+Static IR drop                   0.36% (of 1.0%)  1.67% (of 2.0%)
+Power, TT, sustained workload    20.58 mW         288.1 mW
+Leakage, TT                      11.6 uW          1.07 mW (own cells)
+Port register skew               5.9 ps           17.7 ps
+Clock skew                       12.4 ps          42.9 ps
+Coverage, lines and branches     100%, 100%       100%, 100%
+Mutants at release, all, control 29/30, 16/20     29/30, 17/20
+DRC (default draw), LVS          clean            clean
+Flat timing (make flat-timing)   --               +9.7 ps, +9.6 ps
+================================ ================ ================
+
+Against release 1.1's layouts at TT, the tile draws 8.3% more power
+(19.01 to 20.58 mW) and the block 9.5% more (263.0 to 288.1 mW): 6.7% is
+the clock rate, the rest the larger netlists and the faster flavours. The
+tile's leakage rose 20% (9.7 to 11.6 uW), and the top's own 1.8% (1.049 to
+1.068 mW), since 891 of its cells are SLVT. The drop stays within both
+shares, the top's at 1.67% of 2.0% with the SRAMs at 3.2 mW.
+
+Flavours and utilization at each stage of the final run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ======================= ============ ========================
+Stage             Tile SLVT share         Tile util.   Top SLVT share
+================= ======================= ============ ========================
+global placement  0 of 23,571 (0%)        61.5%        0 of 38,947 (0%)
+placement         0 of 24,540 (0%)        63.3%        0 of 39,408 (0%)
+clock tree        0 of 25,301 (0%)        64.7%        35 of 40,954 (0.09%)
+route             0 of 25,470 (0%)        64.9%        11 of 45,366 (0.02%)
+top ECO           --                      --           891 of 45,448 (1.96%)
+final             0 of 25,470 (0%)        64.9%        891 of 45,448 (1.96%)
+================= ======================= ============ ========================
+
+The share counts logic cells as ``scripts/check_slvt.py`` does (fill,
+decap and taps left out). The trial's share was 0% at both placements, and
+its utilization 61.5% and 63.3%.
+
+Burn-down by class
+~~~~~~~~~~~~~~~~~~
+
+================================ ================= ===================== =============================
+Class                            Trial (placement) Run 1 (final)         Closed by
+================================ ================= ===================== =============================
+tile stage 32, products and sums -3.2 ps (gplace)  met                   placement repair, RVT to LVT
+top configuration read           -1.9 ps, 1 end    -4.9 ps, 4 ends       SLVT, runs 4 and 8
+top ``sym_in_valid`` to gates    met               met (-4.5 ps at tree) routing repair
+top symbol outputs               met               met                   SLVT margin, run 9 (flat)
+top routing over the SRAMs       --                3,107 violations      M5 and M6 halved, run 6
+================================ ================= ===================== =============================
+
+The grade's RTL
+---------------
+
+No run called for a change to the RTL: the tile closed with synthesis and
+flavours alone, and the top's two path classes closed with SLVT where they
+stand, so neither the stage balancing nor the top's structural changes of
+the plan were made, and ``grade1200/`` holds no patch. The grade's sources
+are release 1.1's. ``make grade-config-case`` commits each configuration
+field in mid-traffic, in gaps and in pairs four edges apart (11 commits in
+259 edges), runs release 1.1's testbench on it with both RTLs (BENCH PASS
+on both), and compares every output of the two on every edge (all alike).
+It was seen to fail on a copy of the grade's sources with the offset held
+one extra stage, at the first word after each OFFSET commit. Of the
+existing cases, ``empty``, ``mixed``, ``windows`` and ``config`` commit
+OFFSET and WINDOW in traffic where a one-word shift would change the
+output, but no existing commit of THR_INNER or THR_OUTER alone changes
+the output if it lands one word early or late, and none commits in a
+one-cycle gap, so the new case is needed to judge threshold copies.
+
+Not run
+-------
+
+* The release run of the grade (``make release`` in a fresh clone of the
+  commit that holds the record): not made in this session.
+* DRC beyond sign-off's default draw at each grade level.
+* The stock repair with SLVT was stopped at the clock tree in runs 2 and
+  3 and never routed.
+* No run of the grade used stage balancing or the top's structural levers.
+
+Pictures
+--------
+
+``make pictures-1200`` draws the grade's final layouts
+(``runs/cpr_tile_1200_layout.png`` and ``runs/cpr_top_1200_layout.png``).
+
+.. image:: cpr_top_1200_layout.png
+   :width: 480
+   :alt: Layout of cpr_top_1200
+
+.. image:: cpr_tile_1200_layout.png
+   :width: 480
+   :alt: Layout of cpr_tile_1200
