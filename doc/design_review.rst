@@ -376,8 +376,9 @@ before any RTL change (G5 to G12).
      - medium
      - In release 1.1's layout the pin stands at y = 130.14 um, the
        middle of the 260.28 um west edge, so there is nothing to move. Its
-       paths to the input clock gates are closed by flavour changes, and
-       the top's pins keep their places.
+       paths to the input clock gates, 4.5 ps short behind the clock
+       tree, were closed by the routing stage's repair, and the top's
+       pins keep their places.
      - the routed top's failing path classes and sign-off's port budgets
        of ``cpr_top_1200``
    * - G7
@@ -418,9 +419,10 @@ before any RTL change (G5 to G12).
      - To gain 4.83% on a stage with LVT 23% faster, 21% of its delay
        must sit in RVT cells, not the fifth that the plan gave.
      - low
-     - The specification gives 21%, and the per-stage shares come from
-       the trial and the routed runs.
-     - the per-stage table of ``runs/grade_1200.rst``
+     - The specification gives 21%. No routed stage of the tile fell
+       short, so no stage needed the share.
+     - the trial's per-stage table and the stage table of the routed
+       tile (``runs/stage_table_1200.rst``)
    * - G12
      - The top holds 1.1 um between the north tile row and the north
        edge, and cells only in the 15.12 um end strips, so the

@@ -115,6 +115,15 @@ of ECO 1 are in ``runs/eco1.rst``.
      - ``build/handoff_eco1/``
      - ``views/eco1/cpr_tile.lef``, ``views/eco1/cpr_tile_ss.lib``,
        ``views/eco1/cpr_tile_ff.lib``
+   * - 1,200 MHz grade (not yet released)
+     - --
+     - ``make handoff-1200`` (``make handoff`` runs it too)
+     - ``build/handoff_1200/``
+     - ``views/grade1200/cpr_tile.lef``, ``views/grade1200/cpr_tile_ss.lib``,
+       ``views/grade1200/cpr_tile_ff.lib``
+
+The 1,200 MHz grade has views of its own, listed with the grade's other
+notes in the section 1,200 MHz grade below.
 
 Both folders hold the same file names, listed in the table above. A
 release's top reads only its own tile: release 1.1's top is built and
@@ -622,6 +631,92 @@ inverters therefore delivers its data inverted. The scan shift test
 (``make scan-top``, ``tests/scan/scan_shift.py``) traces every chain in the
 routed netlists, reports its length and inversion, and shifts data through
 all eight.
+
+1,200 MHz grade
+---------------
+
+The 1,200 MHz grade is the same block with release 1.1's function, for a
+part of up to 76.8 GBd. Clock it at 1.2 GHz (833 ps). Every port behaves
+exactly as in release 1.1, cycle for cycle, and everything in the sections
+above holds for the grade unless this section says otherwise. It is built
+by ``make grade-layouts`` as the levels ``cpr_tile_1200`` and
+``cpr_top_1200`` and is not yet released. The figures below come from the
+grade's closing sign-off runs and the project's checks on the same
+layouts (``runs/grade_1200.rst``).
+
+Views
+~~~~~
+
+``make handoff-1200`` writes the grade's views into ``build/handoff_1200/``
+under the file names of the table in Views. The constraints are the
+grade's (``constraints/cpr_tile_1200.*.sdc`` and
+``constraints/cpr_top_1200.*.sdc``), copied under the releases' names.
+``views/grade1200/`` commits the grade tile's abstract and its SS and FF
+Liberty views, which the grade tile's sign-off holds to the ones just
+built, and the grade's top reads only the grade tile.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+Both outlines are those of release 1.1, and no pin of the top moved: all
+2,107 pins stand where release 1.1's top has them (``scripts/pin_moves.py``
+in ``make checks-top-1200``). The grade tile places its north pins in
+release 1.1's order, with ``est_out_mark`` in the row between
+``est_out_data[7]`` and ``sym_out_valid``, so 358 of its 695 pins sit up
+to 0.576 um further along the north edge than in release 1.1's tile. The
+link pins on the short edges are unchanged. Use the grade tile's abstract
+with the grade's top only.
+
+Clock
+~~~~~
+
+``clk`` runs at 833 ps. The top's tree reaches its 7,048 registers with a
+mean insertion of 342.9 ps at SS and 210.7 ps at FF, and each tile's port
+registers lie within 14 ps of the top registers that they exchange data
+with at both corners (``runs/clock_arrival_1200.rst``, from
+``make clock-report-1200``). Treat ``clk`` as in release 1.1.
+
+Port timing
+~~~~~~~~~~~
+
+The block's port budgets are those of release 1.1: 355 ps for the symbol
+ports, 490 ps for the configuration port and 2.0 ns for every port in scan
+shift. The scan ends in functional mode get a tenth of the period (85 ps)
+and ``rst_n`` is bounded at one period (833 ps). The tile's own budgets
+keep their shares of the period (375 ps for the spine inputs and the
+delayed symbols, 540 ps for the phase, 500 ps for the estimate, 375 ps for
+the corrected symbols, 415 ps for the neighbor links). Flat timing with
+every tile's netlist and parasitics finds +9.7 ps of setup at SS, on a
+symbol output (``sym_out_data[975]``), and +9.6 ps of hold at FF, on a scan
+path inside tile 2 (``make flat-timing-1200``).
+
+Supply
+~~~~~~
+
+The supply grid, bumps and feed points are those of release 1.1
+(``signoff/cpr_top_1200.power.toml``). Each SRAM macro is counted at
+3.2 mW, the specification's 3.0 mW scaled to 1.2 GHz, and each tile at the
+grade tile's own 20.6 mW. The power is that of the sustained workload run
+at 833 ps, at TT.
+
+=============================== ================= =================
+Figure (TT, sustained workload) cpr_tile_1200     cpr_top_1200
+=============================== ================= =================
+Static drop                     0.36%             1.67%
+Share of the 3%                 1.0%              2.0%
+Power                           20.58 mW          288.1 mW
+=============================== ================= =================
+
+The block draws 9.5% more than release 1.1 (263.0 mW): 6.7% from the
+clock rate, the rest from the larger netlists and the faster flavours.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The grade places SLVT cells where routed timing needed them: none in the
+tile and 891 of the top's 45,448 cells (1.96%) in the top, on the configuration read and the
+symbol output paths. LVT and RVT make up the rest. The views and the
+netlists name each cell's flavour.
 
 Figures on the SRAM's typical view
 ----------------------------------
