@@ -672,7 +672,7 @@ Clock
 
 ``clk`` runs at 833 ps. The top's tree reaches its 7,048 registers with a
 mean insertion of 342.9 ps at SS and 210.7 ps at FF, and each tile's port
-registers lie within 14 ps of the top registers that they exchange data
+registers lie within 14.1 ps of the top registers that they exchange data
 with at both corners (``runs/clock_arrival_1200.rst``, from
 ``make clock-report-1200``). Treat ``clk`` as in release 1.1.
 
@@ -714,8 +714,8 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 The grade places SLVT cells where routed timing needed them: none in the
-tile and 891 of the top's 45,448 cells (1.96%) in the top, on the configuration read and the
-symbol output paths. LVT and RVT make up the rest. The views and the
+tile, and 891 of the top's 45,448 cells (1.96%), on the configuration read
+and the symbol output paths. LVT and RVT make up the rest. The views and the
 netlists name each cell's flavour.
 
 Figures on the SRAM's typical view
