@@ -97,10 +97,15 @@ if {$corner eq "slow"} {
     puts "stage: cpr_tile abstract: [dict size $moved] pins take the [dict size $taken] wires that touch them"
 
     # List the via cuts near the edge as obstructions. The abstract has no cut layers, and without them the
-    # top's router dropped its own via onto a pin 24 nm from the tile's via under it.
+    # top's router dropped its own via onto a pin 24 nm from the tile's via under it. A level may set how deep
+    # the band reaches and how far each listed cut grows on every side (::abstract_cut_band and
+    # ::abstract_cut_grow, in um); releases 1.0 and 1.1 list the exact cuts within 0.2 um.
     set tech [ord::get_db_tech]
     set die [[ord::get_db_block] getDieArea]
-    set band [ord::microns_to_dbu 0.2]
+    set cut_band [expr {[info exists ::abstract_cut_band] ? $::abstract_cut_band : 0.2}]
+    set cut_grow [expr {[info exists ::abstract_cut_grow] ? $::abstract_cut_grow : 0}]
+    set band [ord::microns_to_dbu $cut_band]
+    set grow [ord::microns_to_dbu $cut_grow]
     set cuts {}
     set file [open $::env(BUILD_DIR)/$::env(VIEW_STAGE).def]
     set in_nets 0
@@ -118,8 +123,8 @@ if {$corner eq "slow"} {
             set layer [$box getTechLayer]
             if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
             dict lappend cuts [$layer getName] [format "      RECT  %s %s %s %s ;" \
-                [ord::dbu_to_microns [expr {$x + [$box xMin]}]] [ord::dbu_to_microns [expr {$y + [$box yMin]}]] \
-                [ord::dbu_to_microns [expr {$x + [$box xMax]}]] [ord::dbu_to_microns [expr {$y + [$box yMax]}]]]
+                [ord::dbu_to_microns [expr {$x + [$box xMin] - $grow}]] [ord::dbu_to_microns [expr {$y + [$box yMin] - $grow}]] \
+                [ord::dbu_to_microns [expr {$x + [$box xMax] + $grow}]] [ord::dbu_to_microns [expr {$y + [$box yMax] + $grow}]]]
         }
     }
     close $file
@@ -131,7 +136,8 @@ if {$corner eq "slow"} {
         incr obstruction [llength [lsort -unique $rects]]
         incr count [llength [lsort -unique $rects]]
     }
-    puts "stage: cpr_tile abstract: $count via cuts within 0.2 um of the edge listed as obstructions"
+    set grown [expr {$grow > 0 ? ", grown by $cut_grow um," : ""}]
+    puts "stage: cpr_tile abstract: $count via cuts within $cut_band um of the edge$grown listed as obstructions"
 
     # Head the abstract with the target that writes it
     if {[string match "#*" [lindex $text 0]]} { set text [lrange $text 1 end] }
