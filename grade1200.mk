@@ -240,6 +240,12 @@ clone-record-1200: $(TILE_GRADE_DIR)/synth.v
 	  CLONE_PLACE_NETLIST=$(TILE_GRADE_DIR)/synth.v CLONE_FINAL_DATABASE=$(TILE_GRADE_DIR)/final.odb \
 	  CLONE_FINAL_NETLIST=$(TILE_GRADE_DIR)/synth.v CLONE_RECORD=runs/clone_record_1200.rst
 
+# The grade top's via cuts nearest the cuts of its tile copies, read from both final DEFs; it reports distances
+# and judges nothing, since sign-off's DRC holds the rules
+.PHONY: edge-cuts-1200
+edge-cuts-1200: $(TILE_GRADE_DIR)/final.gds $(TOP_GRADE_DIR)/final.gds
+	$${PYTHON_EXE:-python3} scripts/edge_cuts.py --tile $(TILE_GRADE_DIR)/final.def --top $(TOP_GRADE_DIR)/final.def
+
 # The project's checks on the grade's final layouts, with the grade's own copy of the tests
 GRADE_VERIF_DIR = $(BUILD)/verif_1200
 GRADE_TESTS = $(GRADE_SOURCE_DIR)/tests
