@@ -469,41 +469,118 @@ that swaps every path into ``sym_out_*`` under 25 ps
 (``repair_with_slvt 25 [get_ports sym_out_*]``), which brought the top to
 891 SLVT cells (1.96%) and flat timing to +9.7 ps setup and +9.6 ps hold.
 
+Run 10: via cuts at the tile's pins, after the first release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run (``runs/release_1_2.rst``) rebuilt the layouts of
+run 9 byte for byte and signed off all six levels, but the grade top's DRC
+draw of seed 3 found one marker in its 270 windows::
+
+    FAIL  drc          3 of 4 items passed, 2685 s
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (345.37, 56.96) in cpr_top; stock blocks have none
+
+The point lies 0.28 um inside the north edge of ``u_tile2``. There the
+top's net ``_07723_`` ends on the tile pin ``sym_out_data[109]`` with a V4
+cut at (345.372, 56.940), and the tile's own V4 of that pin stands at
+(345.372, 56.988): 48 nm from centre to centre, 24 nm between the two
+24 nm cuts. The tile's abstract gives each pin the tile's wire that
+touches it, here the M5 wire from the edge down to the tile's V4, 0.252 um
+inside, and lists the tile's via cuts as obstructions only within 0.2 um of
+the edge. The top's router therefore saw a pin shape with no cut under it
+and put its own via on the shape's far end.
+
+``make edge-cuts-1200`` (``scripts/edge_cuts.py``) places every via cut of
+the tile within 2 um of its edge in each of the eight copies and lists the
+top's cuts within 45 nm of one, from the two final DEFs. On run 9's
+layouts it found 79 such cuts. The nearest were the marker's pair, a
+second V4 pair 24 nm apart at ``u_tile4``'s ``sym_dly_data[76]`` (406.044,
+203.580), which no draw had reached, and two V2 pairs 25 nm apart corner
+to corner at ``u_tile0``'s west edge, next to tile cuts that the abstract
+did list: the router's V2 spacing in the technology LEF is 18 nm, while
+the deck's corner rules ask 23 to 30 nm. The next were 34 nm (V4, which
+the deck allows) and 36 nm (V3). On the final layouts of releases 1.0 and
+1.1 the same reading gives 36 nm (V3) and 40 nm (V2) as the nearest, and
+their tops' three draws each were clean (``runs/release_1_1.rst``).
+
+Run 10 keeps every design file and changes only the grade tile's
+abstract (``flow/cpr_tile_1200/views.tcl``): the tile's via cuts are
+listed as obstructions as deep as its pin shapes reach (1.2 um, against
+pin shapes of up to 1.0 um), and each grows by 12 nm on every side, the
+largest gap between the router's cut spacing and the deck's. Releases 1.0
+and 1.1 keep the 0.2 um band and the exact cuts. The tile's layout and
+Liberty views are unchanged; its abstract lists 1,406 cuts in place of
+896. The grade top's floorplan and global placement came out
+byte for byte as in run 9, and routing closed as before.
+
+================================ ================ ================
+Grade top                        Run 9            Run 10
+================================ ================ ================
+Flow setup at the ECO stage, SS  +11.4 ps         +9.5 ps
+Sign-off setup, SS               +7.3 ps          +5.6 ps
+Sign-off hold, FF                +12.6 ps         +12.1 ps
+Flat timing, setup and hold      +9.7 ps, +9.6 ps +3.7 ps, +9.6 ps
+SLVT cells                       891 (1.96%)      899 (1.98%)
+Top cuts within 45 nm of a tile  79 (nearest 24)  2 (nearest 40)
+cut, ``make edge-cuts-1200``
+DRC, default draw                clean            clean
+DRC, draw of seed 3              1 marker (V4)    clean
+================================ ================ ================
+
+Routing near the tiles' pins cost the top 1.7 ps of setup in sign-off and
+6.0 ps in flat timing, on the same symbol-output class as before
+(``sym_out_data[964]`` against ``sym_out_data[975]``), and 8 more SLVT
+cells. The draw of seed 3 on the rebuilt top judged a set of 270 windows
+other than the first draw's (sign-off's report does not say how it draws
+them), but among them the window of the first marker, (35, 5) on the die's
+grid of 50 by 27 windows: the clips of both draws were placed on the grid
+with the functions of ``scripts/eco_drc_windows.py``, once, outside make.
+The window of the second V4 pair, (41, 21), was in neither draw, and
+``make edge-cuts-1200`` now finds no cut nearer than 40 nm there. The draw
+of seed 2 was not run on the rebuilt top.
+
 Final layouts and sign-off
 --------------------------
 
-The closing runs signed off both grade levels on the layouts of run 9
-(commit 0430616), the tile first, each with ``--record``. The first top
-run failed only the levels check, because the tile's GDS had been merged
-again after the tile's own run (the merge is not byte for byte, though the
-DEF was), so both were run again, tile and then top.
+The first closing runs signed off both grade levels on the layouts of
+run 9 (commit 0430616), the tile first, each with ``--record``. The first
+top run failed only the levels check, because the tile's GDS had been
+merged again after the tile's own run (the merge is not byte for byte,
+though the DEF was), so both were run again, tile and then top (rows 42
+and 43). After the first release run, the closing runs were made again on
+the layouts of run 10, the tile (row 53, commit 66302f5, its layout
+unchanged and its abstract the new one) and then the top (row 54, commit
+6bb9cca), each with ``--record``.
 
-================================ ================ ================
-Figure                           cpr_tile_1200    cpr_top_1200
-================================ ================ ================
-Setup slack, SS, functional      +16.7 ps         +7.3 ps
-Hold slack, FF (both modes)      +4.8 ps          +12.6 ps
-Setup slack, SS, scan shift      +7.58 ns         +0.82 ns
-Static IR drop                   0.36% (of 1.0%)  1.67% (of 2.0%)
-Power, TT, sustained workload    20.58 mW         288.1 mW
-Leakage, TT                      11.6 uW          1.07 mW (own cells)
-Port register skew               5.9 ps           17.7 ps
-Clock skew                       12.4 ps          42.9 ps
-Coverage, lines and branches     100%, 100%       100%, 100%
-Mutants at release, all, control 29/30, 16/20     29/30, 17/20
-DRC (default draw), LVS          clean            clean
-Flat timing (make flat-timing)   --               +9.7 ps, +9.6 ps
-================================ ================ ================
+================================ ================ ================ ================
+Figure                           cpr_tile_1200    cpr_top_1200,    cpr_top_1200,
+                                                  run 9            run 10
+================================ ================ ================ ================
+Setup slack, SS, functional      +16.7 ps         +7.3 ps          +5.6 ps
+Hold slack, FF (both modes)      +4.8 ps          +12.6 ps         +12.1 ps
+Setup slack, SS, scan shift      +7.58 ns         +0.82 ns         +0.81 ns
+Static IR drop                   0.36% (of 1.0%)  1.67% (of 2.0%)  1.66% (of 2.0%)
+Power, TT, sustained workload    20.58 mW         288.1 mW         288.2 mW
+Leakage, TT                      11.6 uW          1.07 mW          1.07 mW
+Port register skew               5.9 ps           17.7 ps          18.0 ps
+Clock skew                       12.4 ps          42.9 ps          43.9 ps
+SLVT cells                       0                891 (1.96%)      899 (1.98%)
+Coverage, lines and branches     100%, 100%       100%, 100%       100%, 100%
+Mutants at release, all, control 29/30, 16/20     29/30, 17/20     29/30, 17/20
+DRC (default draw), LVS          clean            clean            clean
+Further DRC draws                seeds 2, 3 clean seed 2 clean,    seed 3 clean
+                                                  seed 3 1 marker
+Flat timing (make flat-timing)   --               +9.7 ps, +9.6 ps +3.7 ps, +9.6 ps
+================================ ================ ================ ================
 
 Against release 1.1's layouts at TT, the tile draws 8.3% more power
-(19.01 to 20.58 mW) and the block 9.5% more (263.0 to 288.1 mW): 6.7% is
-the clock rate, the rest the larger netlists and the faster flavours. The
-tile's leakage rose 20% (9.7 to 11.6 uW), and the top's own 1.8% (1.049 to
-1.068 mW), since 891 of its cells are SLVT. The drop stays within both
-shares, the top's at 1.67% of 2.0% with the SRAMs at 3.2 mW.
+(19.01 to 20.58 mW) and the block 9.6% more (263.0 to 288.2 mW, run 10):
+6.7% is the clock rate, the rest the larger netlists and the faster
+flavours. The tile's leakage rose 20% (9.7 to 11.6 uW), and the top's own
+1.8% (1.049 to 1.068 mW), since 899 of its cells are SLVT. The drop stays
+within both shares, the top's at 1.66% of 2.0% with the SRAMs at 3.2 mW.
 
-Flavours and utilization at each stage of the final run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Flavours and utilization at each stage of the final run (run 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================= ======================= ============ ========================
 Stage             Tile SLVT share         Tile util.   Top SLVT share
@@ -512,13 +589,14 @@ global placement  0 of 23,571 (0%)        61.5%        0 of 38,947 (0%)
 placement         0 of 24,540 (0%)        63.3%        0 of 39,408 (0%)
 clock tree        0 of 25,301 (0%)        64.7%        35 of 40,954 (0.09%)
 route             0 of 25,470 (0%)        64.9%        11 of 45,366 (0.02%)
-top ECO           --                      --           891 of 45,448 (1.96%)
-final             0 of 25,470 (0%)        64.9%        891 of 45,448 (1.96%)
+top ECO           --                      --           899 of 45,451 (1.98%)
+final             0 of 25,470 (0%)        64.9%        899 of 45,451 (1.98%)
 ================= ======================= ============ ========================
 
 The share counts logic cells as ``scripts/check_slvt.py`` does (fill,
 decap and taps left out). The trial's share was 0% at both placements, and
-its utilization 61.5% and 63.3%.
+its utilization 61.5% and 63.3%. Run 9's top ended with 891 of 45,448
+(1.96%); its earlier stages had the counts above.
 
 Burn-down by class
 ~~~~~~~~~~~~~~~~~~
@@ -531,6 +609,7 @@ top configuration read           -1.9 ps, 1 end    -4.9 ps, 4 ends       SLVT, r
 top ``sym_in_valid`` to gates    met               met (-4.5 ps at tree) routing repair
 top symbol outputs               met               met                   SLVT margin, run 9 (flat)
 top routing over the SRAMs       --                3,107 violations      M5 and M6 halved, run 6
+top cuts at the tiles' pins      --                not seen              tile cuts listed deeper, run 10
 ================================ ================= ===================== =============================
 
 The grade's RTL
@@ -555,9 +634,9 @@ one-cycle gap, so the new case is needed to judge threshold copies.
 Not run
 -------
 
-* The release run of the grade (``make release`` in a fresh clone of the
-  commit that holds the record): not made in this session.
-* DRC beyond sign-off's default draw at each grade level.
+* The release run is recorded apart, in ``runs/release_1_2.rst``, with
+  the two further DRC draws at each grade level. This record's closing
+  runs judged sign-off's default draw only.
 * The stock repair with SLVT was stopped at the clock tree in runs 2 and
   3 and never routed.
 * No run of the grade used stage balancing or the top's structural levers.

@@ -54,6 +54,17 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 41  top 1.2  0430616 sign-off: FAIL (levels)            +7.3     0     +12.6 0        0      52.1% grade_1200.rst
 42  tile 1.2 0430616 sign-off: PASS, recorded           +16.7    0     +4.8  0        0      64.9% grade_1200.rst
 43  top 1.2  ffb341c sign-off: PASS, recorded           +7.3     0     +12.6 0        0      52.1% grade_1200.rst
+44  cpr_tile 3f2f194 sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% release_1_2.rst
+45  tile ECO 3f2f194 sign-off: PASS, no record written  +18.2    0     +1.6  0        0      63.7% release_1_2.rst
+46  cpr_top  3f2f194 sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% release_1_2.rst
+47  tile 1.2 3f2f194 sign-off: PASS, no record written  +16.7    0     +4.8  0        0      64.9% release_1_2.rst
+48  top ECO  3f2f194 sign-off: PASS, no record written  +34.5    0     +10.1 0        0      52.0% release_1_2.rst
+49  top 1.2  3f2f194 sign-off: PASS, no record written  +7.3     0     +12.6 0        0      52.1% release_1_2.rst
+50  tile 1.2 3f2f194 release: PASS                      +16.7    0     +4.8  0        0      64.9% release_1_2.rst
+51  top 1.2  3f2f194 release: stopped, 25 checks passed --       --    --    0        --     52.1% release_1_2.rst
+52  top 1.2  3f2f194 DRC draw, seed 3: FAIL (V4 space)  --       --    --    0        1      --    release_1_2.rst
+53  tile 1.2 66302f5 sign-off: PASS, recorded           +16.7    0     +4.8  0        0      64.9% grade_1200.rst
+54  top 1.2  6bb9cca sign-off: PASS, recorded           +5.6     0     +12.1 0        0      52.1% grade_1200.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -130,4 +141,16 @@ and on the record, which it did not write. Rows 40 to 43 ran on the final
 layouts. Row 41 failed only the levels check, since the tile's GDS had been
 merged again after row 40; the DEF was the same. Rows 42 and 43 are the
 closing runs, the tile and then the top.
+
+Rows 44 to 52 are the grade's first release run, ``make release`` in a
+fresh clone of commit 3f2f194 with an empty build folder and the
+project's lock beside it (``runs/release_1_2.rst``). Rows 44 to 49 are
+its ``make signoff`` without a record, whose record checks compared with
+the committed record of rows 19, 20, 29, 30, 42 and 43, and every layout
+equalled that of the closing runs; rows 50 and 51 are ``signoff run
+--release`` on the two grade levels, and row 52 is the grade top's DRC
+draw of seed 3, which found one V4 spacing marker. Rows 53 and 54 are the
+grade's closing runs on the layouts of run 10 of ``runs/grade_1200.rst``,
+whose top is laid out again with the tile's via cuts listed deeper in its
+abstract; the tile's layout is that of rows 42 and 47.
 

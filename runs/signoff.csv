@@ -73,19 +73,19 @@ cpr_top_1200,bench_latency_cycles,35
 cpr_top_1200,bench_steady_end_ns,282.387
 cpr_top_1200,bench_steady_start_ns,36.652
 cpr_top_1200,bench_symbols_per_cycle,64
-cpr_top_1200,cell_area_um2,6203.56
+cpr_top_1200,cell_area_um2,6203.12
 cpr_top_1200,core_area_um2,127356
 cpr_top_1200,die_area_um2,127649
 cpr_top_1200,excepted_endpoints,4
 cpr_top_1200,exceptions,6
-cpr_top_1200,hold_slack_ns,0.012638
+cpr_top_1200,hold_slack_ns,0.012064
 cpr_top_1200,max_delays_ns,1.722
 cpr_top_1200,period_ns,0.833
-cpr_top_1200,power_mw,288.092
-cpr_top_1200,setup_slack_ns,0.00726
+cpr_top_1200,power_mw,288.182
+cpr_top_1200,setup_slack_ns,0.005597
 cpr_top_1200,synth_cells,15682
 cpr_top_1200,timed_endpoints,41236
-cpr_top_1200,wire_length_um,1.25077e+06
+cpr_top_1200,wire_length_um,1.25543e+06
 cpr_top_eco1,bench_cycles,376
 cpr_top_eco1,bench_latency_cycles,35
 cpr_top_eco1,bench_steady_end_ns,301.371
