@@ -432,3 +432,31 @@ before any RTL change (G5 to G12).
        where the decode stands now. A region for it is needed only if
        those fail.
      - the routed top's failing path classes
+
+The grade's first release run found one more fault, which neither review
+had named. It is listed here with the same columns, as G13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G13
+     - The tile's abstract gives each pin the tile's wire that touches it
+       but lists the tile's via cuts only within 0.2 um of the edge. The
+       grade top's router put a V4 cut on a pin shape 24 nm from the
+       tile's V4 0.25 um inside the edge (the deck wants 33 nm), once at
+       ``u_tile2`` and once at ``u_tile4``, and two V2 cuts 25 nm corner
+       to corner from listed tile cuts, which its own 18 nm spacing
+       allows. One further DRC draw of the release run reached one of
+       them.
+     - high
+     - The grade tile's abstract lists the tile's cuts as deep as its pin
+       shapes reach (1.2 um) and grows each by 12 nm. The rebuilt top's
+       nearest cut to a tile cut is 40 nm apart.
+     - ``make edge-cuts-1200``, and sign-off's DRC draws of seeds 2 and
+       3 on the rebuilt top (``runs/grade_1200.rst``, run 10)

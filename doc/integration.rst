@@ -653,7 +653,16 @@ grade's (``constraints/cpr_tile_1200.*.sdc`` and
 ``constraints/cpr_top_1200.*.sdc``), copied under the releases' names.
 ``views/grade1200/`` commits the grade tile's abstract and its SS and FF
 Liberty views, which the grade tile's sign-off holds to the ones just
-built, and the grade's top reads only the grade tile.
+built, and the grade's top reads only the grade tile. The grade tile's
+abstract lists the tile's via cuts as obstructions up to 1.2 um inside
+its edge, as deep as its pin shapes reach, each grown by 12 nm on every
+side; the released tiles' abstracts list the exact cuts within 0.2 um.
+With the shallower list a top's router put V4 and V2 cuts closer to the
+tile's own cuts at a pin than the deck allows (``runs/grade_1200.rst``,
+run 10). Route to the grade tile with this abstract, or keep your cuts
+near its pins at least 33 nm from the tile's V4 and V5 cuts, 45 nm from
+its V6 cuts and 30 nm corner to corner from its V1 to V3 cuts, as the
+deck's spacing rules ask.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
@@ -671,9 +680,9 @@ Clock
 ~~~~~
 
 ``clk`` runs at 833 ps. The top's tree reaches its 7,048 registers with a
-mean insertion of 342.9 ps at SS and 210.7 ps at FF, and each tile's port
-registers lie within 14.1 ps of the top registers that they exchange data
-with at both corners (``runs/clock_arrival_1200.rst``, from
+mean insertion of 343.0 ps at SS and 210.8 ps at FF, and each tile's port
+registers lie within 19.2 ps at SS and 8.8 ps at FF of the top registers
+that they exchange data with (``runs/clock_arrival_1200.rst``, from
 ``make clock-report-1200``). Treat ``clk`` as in release 1.1.
 
 Port timing
@@ -686,8 +695,8 @@ and ``rst_n`` is bounded at one period (833 ps). The tile's own budgets
 keep their shares of the period (375 ps for the spine inputs and the
 delayed symbols, 540 ps for the phase, 500 ps for the estimate, 375 ps for
 the corrected symbols, 415 ps for the neighbor links). Flat timing with
-every tile's netlist and parasitics finds +9.7 ps of setup at SS, on a
-symbol output (``sym_out_data[975]``), and +9.6 ps of hold at FF, on a scan
+every tile's netlist and parasitics finds +3.7 ps of setup at SS, on a
+symbol output (``sym_out_data[964]``), and +9.6 ps of hold at FF, on a scan
 path inside tile 2 (``make flat-timing-1200``).
 
 Supply
@@ -702,19 +711,19 @@ at 833 ps, at TT.
 =============================== ================= =================
 Figure (TT, sustained workload) cpr_tile_1200     cpr_top_1200
 =============================== ================= =================
-Static drop                     0.36%             1.67%
+Static drop                     0.36%             1.66%
 Share of the 3%                 1.0%              2.0%
-Power                           20.58 mW          288.1 mW
+Power                           20.58 mW          288.2 mW
 =============================== ================= =================
 
-The block draws 9.5% more than release 1.1 (263.0 mW): 6.7% from the
+The block draws 9.6% more than release 1.1 (263.0 mW): 6.7% from the
 clock rate, the rest from the larger netlists and the faster flavours.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 The grade places SLVT cells where routed timing needed them: none in the
-tile, and 891 of the top's 45,448 cells (1.96%), on the configuration read
+tile, and 899 of the top's 45,451 cells (1.98%), on the configuration read
 and the symbol output paths. LVT and RVT make up the rest. The views and the
 netlists name each cell's flavour.
 
