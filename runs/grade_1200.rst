@@ -507,7 +507,10 @@ abstract (``flow/cpr_tile_1200/views.tcl``): the tile's via cuts are
 listed as obstructions as deep as its pin shapes reach (1.2 um, against
 pin shapes of up to 1.0 um), and each grows by 12 nm on every side, the
 largest gap between the router's cut spacing and the deck's. Releases 1.0
-and 1.1 keep the 0.2 um band and the exact cuts. The tile's layout and
+and 1.1 keep the 0.2 um band and the exact cuts: rebuilt from 2b37776 with
+the changed shared script, their tiles' views were byte for byte the
+committed ones in ``views/`` and ``views/eco1/``, and ``make release-defs``
+found their four final DEFs equal to those of release 1.1's release run. The tile's layout and
 Liberty views are unchanged; its abstract lists 1,406 cuts in place of
 896. The grade top's floorplan and global placement came out
 byte for byte as in run 9, and routing closed as before.
