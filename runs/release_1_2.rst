@@ -1,13 +1,147 @@
 Release 1.2
 ===========
 
-Release 1.2 is to be the 1,200 MHz grade of release 1.1's function
-(``runs/grade_1200.rst``), signed off as the levels ``cpr_tile_1200`` and
-``cpr_top_1200``. It is not released yet. Its first release run, below,
-signed off all six levels but found a DRC marker in one further draw of
-the grade top, so that commit is not the release. The grade top has since
-been laid out again (run 10 of ``runs/grade_1200.rst``) and signed off in
-new closing runs with a record; its release run is still to be made.
+Release 1.2 is commit d9aa82f: the 1,200 MHz grade of release 1.1's
+function (``runs/grade_1200.rst``), signed off as the levels
+``cpr_tile_1200`` and ``cpr_top_1200``, with the record of their closing
+runs (rows 53 and 54 of ``runs/runs.rst``, committed in c7f5ad7) and of
+the four levels of releases 1.0 and 1.1 in ``runs/signoff.csv``. Releases
+1.0's and 1.1's design files, bench and layout scripts are unchanged in
+it, so the same commit rebuilds and signs off both earlier releases too.
+The commits between the record and the release add documents only.
+``git diff --stat c7f5ad7 d9aa82f``::
+
+     README.rst            | 70 +++++++++++++++++++++++++++++++++------------------
+     doc/design_review.rst | 28 +++++++++++++++++++++
+     doc/integration.rst   | 29 +++++++++++++--------
+     doc/specification.rst |  9 ++++---
+     runs/grade_1200.rst   |  5 +++-
+     5 files changed, 103 insertions(+), 38 deletions(-)
+
+A first release run, on commit 3f2f194, failed one DRC draw of the grade
+top; its record follows the release run below.
+
+The release run
+---------------
+
+``make release`` (``scripts/release_steps.sh``) ran once in a fresh clone
+of d9aa82f, with ``build`` a link to an empty folder and the project's
+lock beside the clone, so that sign-off's lock check ran at every level.
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran without ``--record``, one part
+after another, and the grade's release steps ran beside it as soon as
+what each reads was built, as in the first release run below. The
+machine's memory in use peaked at 31.5 GiB (32,289 MiB, ``free``, read
+once a minute) at 0:41, with the release 1.0 top's and the grade tile's
+sign-off and the grade tile's two draws side by side. The parts, with
+their end from the step logs, from a start at 15:42 UTC:
+
+============================================== =========== ===========
+Part                                           Start       End
+============================================== =========== ===========
+Release 1.0's layouts beside the grade's       0:00        0:13
+ECO 1's layouts, release DEFs                  0:13        0:15
+Sign-off, release 1.0 and ECO 1 tiles          0:15        0:36
+Sign-off, release 1.0 top and grade tile       0:36        1:28
+Sign-off, ECO 1 top                            1:28        2:18
+Sign-off, grade top                            2:18        3:11
+Project checks and views of all three          3:11        3:21
+Grade tile's DRC draws, seeds 2 and 3          0:14        1:03
+Grade top's DRC draw, seed 2                   1:03        1:57
+Grade top's DRC draw, seed 3                   1:57        2:45
+Grade tile's release bar                       1:28        2:09
+Grade top's release bar                        3:11        4:07
+============================================== =========== ===========
+
+The run took 4 hours 8 minutes. ``make signoff`` took 3 hours 21
+minutes, bounded by the three tops' sign-off runs, which run one after
+another for memory, and the grade top's release bar took 46 minutes
+after it, so the whole run stays within five hours. The script ended with
+``7 passed, 0 failed``, and ``runs/signoff.csv`` was still the committed
+file.
+
+Verdicts
+--------
+
+``make signoff`` passed all 42 of its steps (rows 55 to 60 of
+``runs/runs.rst``). Every layout that it built was byte for byte the one
+of the closing runs: ``make release-defs`` found the four ``final.def``
+files of releases 1.0 and 1.1 equal to those of release 1.1's release
+run, and both grade DEFs had the checksums of those of rows 53 and 54.
+Each sign-off compared its figures with the committed record, and the
+lock check passed at each level::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cpr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cpr_tile_eco1: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cpr_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    42 passed, 0 failed
+
+Every figure repeated its record: setup +18.3, +18.2, +34.4, +16.7, +34.5
+and +5.6 ps at SS; hold +2.4, +1.6, +12.5, +4.8, +10.1 and +12.1 ps at
+FF; static drop 0.34%, 0.34%, 1.64%, 0.36%, 1.64% and 1.66%; power 18.98,
+19.01, 262.99, 20.58, 263.04 and 288.18 mW (in the order of the verdicts
+above). The project's checks of all three designs passed, among them on
+the grade: scan shift, the four-state reset test, the macro enable test on
+the RTL and the netlists, flat timing, the stage table (spread 116.2 ps),
+the cloning record (no clone), the configuration case and the floorplan,
+channel, utilization, SLVT and pin checks. The stage tables and cloning
+records that it rewrote differ from the committed ones only in the run's
+commit and dates, and are committed from it.
+
+The release bars on both grade levels (rows 61 and 62)::
+
+    release, cpr_tile_1200 (--out build/release/cpr_tile_1200, -j 4):
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cpr_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+    release, cpr_top_1200 (--out build/release/cpr_top_1200, -j 8):
+    PASS  mutants      2 of 2 items passed, 2877 s
+    PASS  drc          3 of 3 items passed, 3357 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpr_top_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+
+and the further DRC draws, each with ``--only drc --seed N`` and its own
+``--out`` (rows 63 and 64)::
+
+    drc, cpr_tile_1200, seed 2:  PASS  drc  3 of 3 items passed, 2980 s
+    drc, cpr_tile_1200, seed 3:  PASS  drc  3 of 3 items passed, 2976 s
+    drc, cpr_top_1200, seed 2:   PASS  drc  3 of 3 items passed, 3240 s
+    drc, cpr_top_1200, seed 3:   PASS  drc  3 of 3 items passed, 2834 s
+
+At the release the grade's mutants count the design's own bench alone:
+29/30 and 16/20 in the tile (survivors 20, 92, 95, 99 and 114, as in the
+first release run) and 29/30 and 17/20 in the top (survivors 20, 90, 98
+and 107, as in releases 1.0 and 1.1), above the release bars of 85% and
+70%.
+
+============= ============ ============== ============== ===============================
+Level         Draw         Windows judged Judged markers Markers in stock-block rules
+============= ============ ============== ============== ===============================
+cpr_tile_1200 default seed 36 of 66       0              13,015 in 10 rules
+cpr_tile_1200 seed 2       36 of 66       0              12,373 in 11 rules
+cpr_tile_1200 seed 3       36 of 66       0              12,324 in 11 rules
+cpr_top_1200  default seed 270 of 1,350   0              428,814 in 14 rules
+cpr_top_1200  seed 2       270 of 1,350   0              439,842 in 15 rules
+cpr_top_1200  seed 3       270 of 1,350   0              426,511 in 14 rules
+============= ============ ============== ============== ===============================
+
+The grade tile's layout is that of the first release run, and its draws
+repeat that run's counts. Together the three draws of the grade top judged
+515 of its 1,350 windows and those of the grade tile 57 of its 66, as
+counted by placing each draw's clips on the die's grid with the functions
+of ``scripts/eco_drc_windows.py``, once, outside make. The top's draw of
+seed 3 held the window of the first run's V4 marker, (35, 5), and found
+it clean. The window of the second V4 pair, (41, 21), was in none of the
+three draws; ``make edge-cuts-1200`` finds no cut nearer than 40 nm to a
+tile cut anywhere on the released top.
 
 First release run, commit 3f2f194
 ---------------------------------
@@ -131,10 +265,9 @@ tile's layout, with its three clean draws, is unchanged by the fix.
 What was not run
 ----------------
 
-* The release run of the rebuilt grade top: its closing runs (rows 53
-  and 54) pass sign-off, but ``make release`` has not been run on the
-  commit that holds their record.
-* No DRC draw covers the whole die of either grade level.
+* DRC judged neither grade level whole. The three draws of the grade
+  top judged 515 of its 1,350 windows, and those of the grade tile 57 of
+  its 66.
 * The GDS of the top holds the SRAMs as empty cells, since the kit has
   no layout of ``fakeram7_64x256``, so DRC and LVS see only their pins.
 * The mutants were drawn with sign-off's default seed only.

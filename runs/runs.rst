@@ -65,6 +65,16 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 52  top 1.2  3f2f194 DRC draw, seed 3: FAIL (V4 space)  --       --    --    0        1      --    release_1_2.rst
 53  tile 1.2 66302f5 sign-off: PASS, recorded           +16.7    0     +4.8  0        0      64.9% grade_1200.rst
 54  top 1.2  6bb9cca sign-off: PASS, recorded           +5.6     0     +12.1 0        0      52.1% grade_1200.rst
+55  cpr_tile d9aa82f sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% release_1_2.rst
+56  tile ECO d9aa82f sign-off: PASS, no record written  +18.2    0     +1.6  0        0      63.7% release_1_2.rst
+57  cpr_top  d9aa82f sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% release_1_2.rst
+58  tile 1.2 d9aa82f sign-off: PASS, no record written  +16.7    0     +4.8  0        0      64.9% release_1_2.rst
+59  top ECO  d9aa82f sign-off: PASS, no record written  +34.5    0     +10.1 0        0      52.0% release_1_2.rst
+60  top 1.2  d9aa82f sign-off: PASS, no record written  +5.6     0     +12.1 0        0      52.1% release_1_2.rst
+61  tile 1.2 d9aa82f release: PASS                      +16.7    0     +4.8  0        0      64.9% release_1_2.rst
+62  top 1.2  d9aa82f release: PASS                      +5.6     0     +12.1 0        0      52.1% release_1_2.rst
+63  tile 1.2 d9aa82f DRC draws, seeds 2 and 3: PASS     --       --    --    0        0      --    release_1_2.rst
+64  top 1.2  d9aa82f DRC draws, seeds 2 and 3: PASS     --       --    --    0        0      --    release_1_2.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -154,3 +164,11 @@ grade's closing runs on the layouts of run 10 of ``runs/grade_1200.rst``,
 whose top is laid out again with the tile's via cuts listed deeper in its
 abstract; the tile's layout is that of rows 42 and 47.
 
+Rows 55 to 64 are release 1.2, ``make release`` in a fresh clone of
+commit d9aa82f with an empty build folder and the project's lock beside
+it (``runs/release_1_2.rst``). Rows 55 to 60 are its ``make signoff``
+without a record, whose record checks compared with the committed record
+of rows 19, 20, 29, 30, 53 and 54, and every layout equalled that of the
+closing runs; rows 61 and 62 are ``signoff run --release`` on the two
+grade levels, and rows 63 and 64 the two further DRC draws at each grade
+level, all clean.
