@@ -458,5 +458,6 @@ had named. It is listed here with the same columns, as G13.
      - The grade tile's abstract lists the tile's cuts as deep as its pin
        shapes reach (1.2 um) and grows each by 12 nm. The rebuilt top's
        nearest cut to a tile cut is 40 nm apart.
-     - ``make edge-cuts-1200``, and sign-off's DRC draws of seeds 2 and
-       3 on the rebuilt top (``runs/grade_1200.rst``, run 10)
+     - ``make edge-cuts-1200`` (``runs/grade_1200.rst``, run 10), and
+       sign-off's DRC draws of seeds 2 and 3 on the rebuilt top in the
+       release run (``runs/release_1_2.rst``)

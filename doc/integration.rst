@@ -115,8 +115,8 @@ of ECO 1 are in ``runs/eco1.rst``.
      - ``build/handoff_eco1/``
      - ``views/eco1/cpr_tile.lef``, ``views/eco1/cpr_tile_ss.lib``,
        ``views/eco1/cpr_tile_ff.lib``
-   * - 1,200 MHz grade (not yet released)
-     - --
+   * - 1.2 (1,200 MHz grade)
+     - d9aa82f
      - ``make handoff-1200`` (``make handoff`` runs it too)
      - ``build/handoff_1200/``
      - ``views/grade1200/cpr_tile.lef``, ``views/grade1200/cpr_tile_ss.lib``,
@@ -125,9 +125,10 @@ of ECO 1 are in ``runs/eco1.rst``.
 The 1,200 MHz grade has views of its own, listed with the grade's other
 notes in the section 1,200 MHz grade below.
 
-Both folders hold the same file names, listed in the table above. A
+The three folders hold the same file names, listed in the table above. A
 release's top reads only its own tile: release 1.1's top is built and
-signed off with the ECO tile's views.
+signed off with the ECO tile's views, and release 1.2's with the grade
+tile's.
 
 The tile's views and netlist come from its final layout
 (``build/cpr_tile/final.odb``). The top's final layout is that of its ECO
@@ -640,9 +641,10 @@ part of up to 76.8 GBd. Clock it at 1.2 GHz (833 ps). Every port behaves
 exactly as in release 1.1, cycle for cycle, and everything in the sections
 above holds for the grade unless this section says otherwise. It is built
 by ``make grade-layouts`` as the levels ``cpr_tile_1200`` and
-``cpr_top_1200`` and is not yet released. The figures below come from the
-grade's closing sign-off runs and the project's checks on the same
-layouts (``runs/grade_1200.rst``).
+``cpr_top_1200``, and is release 1.2, commit d9aa82f. The figures below
+come from the grade's closing sign-off runs, which its release run
+repeated, and from the project's checks on the same layouts
+(``runs/grade_1200.rst``, ``runs/release_1_2.rst``).
 
 Views
 ~~~~~
