@@ -539,7 +539,8 @@ grid of 50 by 27 windows: the clips of both draws were placed on the grid
 with the functions of ``scripts/eco_drc_windows.py``, once, outside make.
 The window of the second V4 pair, (41, 21), was in neither draw, and
 ``make edge-cuts-1200`` now finds no cut nearer than 40 nm there. The draw
-of seed 2 was not run on the rebuilt top.
+of seed 2 was not run on the rebuilt top in these runs; the release run
+ran both further draws on it, clean (``runs/release_1_2.rst``).
 
 Final layouts and sign-off
 --------------------------
