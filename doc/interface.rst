@@ -44,9 +44,10 @@ lost to a reset. While ``sym_out_valid`` is low, ``sym_out_data`` is 0.
 
 From release 1.1, a word whose estimate rests on a held coarse estimate
 leaves with ``sym_out_valid`` high and all 64 symbols at 0. The
-specification's section on held coarse estimates gives the rule. Such
-words occur only in the first cycles after a reset, and release 1.0 sends
-them rotated against a coarse estimate of 0.
+specification's section on held coarse estimates gives the rule. They
+follow a reset until each tile has had a window with an inner or outer
+symbol, so they do not end while no symbol falls in those rings. Release
+1.0 sends them rotated against a coarse estimate of 0.
 
 A gap of one or more cycles in ``sym_in_valid`` ends the estimation
 window: the last tile before the gap and the first tile after it see no
@@ -75,7 +76,9 @@ register's value just before that edge. It stays offered until
 
 ``cfg_in_ready`` is low while a response is offered, so a read is always
 answered before the next word is taken, and it is high otherwise when the
-block is out of reset. Packets can follow each other with no idle cycle.
+block is out of reset. A packet can follow a write with no idle cycle.
+After a read header no word moves until its response is taken, so a read
+takes at least two cycles.
 A read to an address that is not listed returns 0, and a write to one is
 ignored, data word included.
 
@@ -198,7 +201,8 @@ it is 0 whenever ``est_out_valid`` is low and from the reset edge on, and
 the top reads it with the estimate at edge 28. ``est_out_data`` has no
 reset value and is unknown until the first estimate. It then holds the last
 estimate while ``est_out_valid`` is low, except at a reset edge, where it
-takes the estimate of the word that the reset drops. The top reads
+takes the estimate of a word that was in its last stage, and holds when
+there is none. The top reads
 it only with ``est_out_valid`` high. The tile
 rotates the delayed symbols with the phase that arrives three cycles
 before they leave: ``phase_in`` sampled at edge ``p`` and ``sym_dly_data``
