@@ -179,13 +179,17 @@ checks-top: $(cpr_top_DIR)/place.odb
 	python3 scripts/check_floorplan.py cpr_top $(cpr_top_DIR)/place.def --lef $(LEF_FILES) $(SRAM_LEF) $(TILE_VIEWS)
 
 # Stage table of the routed tile and the record of registers cloned from placed timing, at the slow corner. Both read
-# the tile's layouts as they stand and rebuild nothing, because the parasitics must belong to the same layout.
+# the tile's layouts as they stand and rebuild nothing, because the parasitics must belong to the same layout. The
+# stage table times the paths across the tile's ports in the flat top, from the netlists that flat-timing reads.
 STAGE_DIR ?= $(BUILD)/stage
 STAGE_PARASITICS ?= $(BUILD)/signoff/cpr_tile/parasitics/SS.spef
 STAGE_RECORD ?= runs/stage_table.rst
 STAGE_DATABASE ?= $(cpr_tile_DIR)/final.odb
 CLONE_RECORD ?= runs/clone_record.rst
 STAGE_SDC ?= constraints/cpr_tile.func.sdc
+STAGE_VERIF_DIR ?= $(VERIF_DIR)
+STAGE_TOP_SDC ?= constraints/cpr_top.func.sdc
+STAGE_KEY ?= stage-table
 TILE_RECORD_ENV = SDC_FILE=$(STAGE_SDC) MACRO_LEF_FILES= MACRO_LIB_FILES=
 
 .PHONY: stage-table clone-record
@@ -197,8 +201,15 @@ stage-table:
 	$(TILE_RECORD_ENV) STAGE_DATABASE=$(STAGE_DATABASE) STAGE_PARASITICS=$(STAGE_PARASITICS) \
 	  STAGE_TABLE=$(STAGE_DIR)/stage_table.tsv STAGE_PATHS=$(STAGE_DIR)/stage_paths.txt \
 	  $(PNR_RUN) scripts/stage_table.tcl 2>&1 | tee $(STAGE_DIR)/stage_table.log | grep --line-buffered "^stage-table:" \
-	  || { grep -q "^stage-table: \(PASS\|FAIL\)" $(STAGE_DIR)/stage_table.log || tail -5 $(STAGE_DIR)/stage_table.log; status=1; }; \
-	python3 scripts/stage_table.py $(STAGE_DIR)/stage_table.tsv -o $(STAGE_RECORD) || status=1; \
+	  || { tail -5 $(STAGE_DIR)/stage_table.log; status=1; }; \
+	FLAT_SDC=$(STAGE_TOP_SDC) FLAT_TOP_NETLIST=$(STAGE_VERIF_DIR)/cpr_top/final.v \
+	  FLAT_TOP_SPEF=$(STAGE_VERIF_DIR)/cpr_top/final.spef FLAT_TILE_NETLIST=$(STAGE_VERIF_DIR)/cpr_tile/final.v \
+	  FLAT_TILE_SPEF=$(STAGE_VERIF_DIR)/cpr_tile/final.spef SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" \
+	  PORTS_TABLE=$(STAGE_DIR)/stage_ports.tsv PORTS_PATHS=$(STAGE_DIR)/stage_ports.txt \
+	  $(PNR_RUN) scripts/stage_ports.tcl 2>&1 | tee $(STAGE_DIR)/stage_ports.log | grep --line-buffered "^stage-ports:" \
+	  || { tail -5 $(STAGE_DIR)/stage_ports.log; status=1; }; \
+	python3 scripts/stage_table.py $(STAGE_DIR)/stage_table.tsv $(STAGE_DIR)/stage_ports.tsv --pending signoff/pending \
+	  --key $(STAGE_KEY) -o $(STAGE_RECORD) || status=1; \
 	exit $$status
 
 CLONE_PLACE_DATABASE ?= $(cpr_tile_DIR)/place.odb

@@ -159,7 +159,8 @@ flat-timing-eco1: eco1-netlists
 
 stage-table-eco1:
 	$(MAKE) --no-print-directory stage-table STAGE_DATABASE=$(TILE_ECO1_DIR)/final.odb STAGE_DIR=$(BUILD)/stage_eco1 \
-	  STAGE_PARASITICS=$(BUILD)/signoff/cpr_tile_eco1/parasitics/SS.spef STAGE_RECORD=runs/stage_table_eco1.rst
+	  STAGE_PARASITICS=$(BUILD)/signoff/cpr_tile_eco1/parasitics/SS.spef STAGE_RECORD=runs/stage_table_eco1.rst \
+	  STAGE_VERIF_DIR=$(ECO1_VERIF_DIR) STAGE_KEY=stage-table-eco1
 
 # The ECO places nothing anew, so its placed stage is the released tile's
 clone-record-eco1: $(TILE_ECO1_DIR)/synth.v

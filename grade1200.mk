@@ -233,7 +233,8 @@ GRADE_RECORD_ARGS = VT="$(GRADE_VT)" STAGE_DIR=$(BUILD)/stage_1200 STAGE_SDC=con
 
 stage-table-1200:
 	$(MAKE) --no-print-directory stage-table $(GRADE_RECORD_ARGS) STAGE_DATABASE=$(TILE_GRADE_DIR)/final.odb \
-	  STAGE_RECORD=runs/stage_table_1200.rst
+	  STAGE_RECORD=runs/stage_table_1200.rst STAGE_VERIF_DIR=$(GRADE_VERIF_DIR) \
+	  STAGE_TOP_SDC=constraints/cpr_top_1200.func.sdc STAGE_KEY=stage-table-1200
 
 clone-record-1200: $(TILE_GRADE_DIR)/synth.v
 	$(MAKE) --no-print-directory clone-record $(GRADE_RECORD_ARGS) CLONE_PLACE_DATABASE=$(TILE_GRADE_DIR)/place.odb \

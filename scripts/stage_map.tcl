@@ -167,11 +167,23 @@ foreach {name edge} $register_edges {
     lappend patterns $name [name_pattern $name] $edge
 }
 
+# Rows of the table that take one register or clock gate name, as row and edge pairs
+proc register_rows {name} {
+    global patterns
+    set register [regsub {\$_.*$} [string map {\\ {}} $name] {}]
+    set found {}
+    foreach {row pattern edge} $patterns {
+        if {[regexp $pattern $register -> index]} {
+            lappend found $row [expr {$edge eq "S" ? $index : $edge}]
+        }
+    }
+    return $found
+}
+
 # Map every register and clock gate of the loaded design to exactly one edge, into the callers' instance_edge
 # and row_used
 proc map_register_edges {} {
     upvar instance_edge instance_edge row_used row_used
-    global patterns
     set instance_edge [dict create]
     set unmapped {}
     set ambiguous {}
@@ -179,13 +191,7 @@ proc map_register_edges {} {
     foreach instance [[ord::get_db_block] getInsts] {
         if {![[$instance getMaster] isSequential]} continue
         set name [string map {\\ {}} [$instance getName]]
-        set register [regsub {\$_.*$} $name {}]
-        set found {}
-        foreach {row pattern edge} $patterns {
-            if {[regexp $pattern $register -> index]} {
-                lappend found $row [expr {$edge eq "S" ? $index : $edge}]
-            }
-        }
+        set found [register_rows $name]
         if {[llength $found] == 0} {
             lappend unmapped $name
         } elseif {[llength $found] > 2} {

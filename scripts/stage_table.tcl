@@ -57,12 +57,12 @@ if {$bare || [regexp {Found ([1-9]\d*) partially} $annotation]} {
     fail "$bare loaded nets have no parasitics in $parasitics_source"
 }
 
-# Constrain the routed tile, with the port budgets set against the clock tree
+# Constrain the routed tile behind its clock tree. Paths from and to its ports are left to the flat top, where
+# they run between registers.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
-set band [expr {$band_share * $period}]
 progress "constraints $::env(SDC_FILE), period [format %.1f $period] ps"
 
 # Map every register and clock gate to exactly one edge
@@ -72,6 +72,7 @@ map_register_edges
 set ends [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
 set stage_ends [dict create]
 set scan_ends {}
+set output_ends 0
 set timed [dict create]
 foreach end $ends {
     set pin [get_property $end endpoint]
@@ -82,8 +83,7 @@ foreach end $ends {
             if {[string match $pattern $port]} { set edge $port_edge; break }
         }
         if {$edge eq ""} { fail "output $port in no stage" }
-        if {$edge eq "scan"} { lappend scan_ends $end; continue }
-        dict lappend stage_ends $edge $end
+        if {$edge eq "scan"} { lappend scan_ends $end } else { incr output_ends }
         continue
     }
     set instance [get_full_name [get_cells -of_objects $pin]]
@@ -93,25 +93,42 @@ foreach end $ends {
     dict lappend stage_ends [dict get $instance_edge $instance] $end
 }
 set untimed [lsort [lmap name [dict keys $instance_edge] { if {[dict exists $timed $name]} continue; set name }]]
-progress "[llength $ends] endpoints, [llength $scan_ends] on scan paths, [llength $untimed] registers without a timed input"
+progress "[llength $ends] endpoints, [llength $scan_ends] on scan paths, $output_ends data outputs,\
+    [llength $untimed] registers without a timed input"
 
 foreach edge [dict keys $stage_names] {
     if {![dict exists $stage_ends $edge]} { fail "stage $edge has no endpoint" }
 }
 
-# Worst path of each stage and of each port group that ends in the top. The path ends are read out before any
-# report runs, because a report frees them.
+# Worst path from a register of the tile into each stage
+set internal [find_timing_paths -from [all_registers] -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+set stage_internal [dict create]
+foreach end $internal {
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin name] eq "SI"} continue
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $instance_edge $instance]} { fail "endpoint [get_full_name $pin] is on no register of the table" }
+    dict lappend stage_internal [dict get $instance_edge $instance] $end
+}
+
+# The path ends are read out before any report runs, because a report frees them
 set worst_paths {}
-foreach edge [lsort -integer [dict keys $stage_ends]] {
-    set group [dict get $stage_ends $edge]
+set internal_slack ""
+foreach edge [lsort -integer [dict keys $stage_names]] {
+    set count [llength [dict get $stage_ends $edge]]
+    if {![dict exists $stage_internal $edge]} {
+        lappend worst_paths [list $edge $count 0 "" "" "" ""]
+        continue
+    }
+    set group [dict get $stage_internal $edge]
     set worst [lindex $group 0]
-    set latest 0.0
     foreach end $group {
         if {[get_property $end slack] < [get_property $worst slack]} { set worst $end }
-        set latest [expr {max($latest, [get_property [$end path] arrival])}]
     }
-    lappend worst_paths [list $edge [llength $group] $latest [get_property $worst slack] \
-        [get_property [$worst path] arrival] [get_property $worst startpoint] [get_property $worst endpoint]]
+    set slack [get_property $worst slack]
+    if {$internal_slack eq "" || $slack < $internal_slack} { set internal_slack $slack }
+    lappend worst_paths [list $edge $count [llength $group] $slack [get_property [$worst path] arrival] \
+        [get_property $worst startpoint] [get_property $worst endpoint]]
 }
 
 set scan_slack ""
@@ -124,9 +141,9 @@ foreach end $scan_ends {
 set endpoint_count [llength $ends]
 set scan_count [llength $scan_ends]
 
-# Read the launch clock and the external budgets of a worst path off its report
-proc path_budgets {endpoint} {
-    report_checks -path_delay max -to $endpoint -digits 3 > $::paths_file.last
+# Read the launch clock of a path off its report
+proc path_launch {start finish} {
+    report_checks -path_delay max -from $start -to $finish -digits 3 > $::paths_file.last
     set file [open $::paths_file.last]
     set text [read $file]
     close $file
@@ -134,46 +151,28 @@ proc path_budgets {endpoint} {
     puts -nonewline $file $text
     close $file
 
-    set launch ""
-    set input 0.0
-    set output 0.0
     foreach line [split $text \n] {
-        if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $line -> value] && $launch eq ""} { set launch $value }
-        regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+[v^]?\s*input external delay} $line -> input
-        regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+output external delay} $line -> output
+        if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock network delay} $line -> value]} { return $value }
     }
-    if {$launch eq ""} { fail "no launch clock in the report of [get_full_name $endpoint]" }
-    list $launch $input [expr {abs($output)}]
+    fail "no launch clock in the report of [get_full_name $start] -> [get_full_name $finish]"
 }
 
-# Delay of each worst path from its launching clock pin, with the port budgets as its external part
+# Delay of each worst path from the clock pin of its launching register, clock-to-output included
 set rows {}
 foreach path $worst_paths {
-    lassign $path edge count latest slack arrival start finish
-    lassign [path_budgets $finish] launch input output
-    set delay [expr {$arrival - $launch + $output}]
-    set external [expr {$input + $output}]
+    lassign $path edge count internal_count slack arrival start finish
+    if {$internal_count == 0} {
+        lappend rows [list $edge $count 0 "" "" "" ""]
+        progress [format "stage %2d %5d ends, none from a register of the tile" $edge $count]
+        continue
+    }
+    set delay [expr {$arrival - [path_launch $start $finish]}]
     set start [get_full_name $start]
     set finish [get_full_name $finish]
-    set kind [expr {[dict exists $stage_names $edge] ? "stage" : "top"}]
-    lappend rows [list $kind $edge $count $latest $slack $delay $external $start $finish]
-    progress [format "%-5s %2d %5d ends, arrival %6.1f, slack %6.1f, delay %6.1f (external %5.1f), %s -> %s" \
-        $kind $edge $count $latest $slack $delay $external $start $finish]
+    lappend rows [list $edge $count $internal_count $slack $delay $start $finish]
+    progress [format "stage %2d %5d ends, %5d from registers of the tile, slack %6.1f, delay %6.1f, %s -> %s" \
+        $edge $count $internal_count $slack $delay $start $finish]
 }
-
-# Check that no path fails and that the stage delays stay within the band
-set failing {}
-set delays [dict create]
-foreach row $rows {
-    lassign $row kind edge count latest slack delay
-    if {$slack < 0} { lappend failing $edge }
-    if {$kind eq "stage"} { dict set delays $edge $delay }
-}
-set longest [lindex [lsort -real -decreasing -stride 2 -index 1 $delays] 0]
-set shortest [lindex [lsort -real -increasing -stride 2 -index 1 $delays] 0]
-set spread [expr {[dict get $delays $longest] - [dict get $delays $shortest]}]
-set short_stages [lmap {edge delay} $delays { if {$delay >= [dict get $delays $longest] - $band} continue; set edge }]
-set verdict [expr {[llength $failing] == 0 && $spread <= $band ? "PASS" : "FAIL"}]
 
 # Write the table for the record
 set file [open $table_file w]
@@ -181,36 +180,22 @@ puts $file [join [list meta database $database] \t]
 puts $file [join [list meta parasitics $parasitics_source] \t]
 puts $file [join [list meta sdc $::env(SDC_FILE)] \t]
 puts $file [join [list meta period [format %.1f $period]] \t]
-puts $file [join [list meta band [format %.1f $band]] \t]
-puts $file [join [list meta wns [format %.1f [worst_slack -max]]] \t]
+puts $file [join [list meta band_share $band_share] \t]
+puts $file [join [list meta wns [format %.1f $internal_slack]] \t]
 puts $file [join [list meta endpoints $endpoint_count] \t]
 puts $file [join [list meta scan [expr {$scan_count - $scan_ports}] $scan_ports [format %.1f $scan_slack]] \t]
 puts $file [join [list meta untimed {*}$untimed] \t]
-puts $file [join [list meta spread [format %.1f $spread] $longest $shortest] \t]
-puts $file [join [list meta short {*}$short_stages] \t]
-puts $file [join [list meta failing {*}$failing] \t]
-puts $file [join [list meta verdict $verdict] \t]
 foreach row $rows {
-    lassign $row kind edge count latest slack delay external start finish
-    set name [expr {[dict exists $stage_names $edge] ? [dict get $stage_names $edge] : ""}]
+    lassign $row edge count internal_count slack delay start finish
     set groups [lsort -unique [lmap row [expr {[dict exists $row_used $edge] ? [dict get $row_used $edge] : {}}] {
         string map [list {[S]} "\[$edge\]"] $row
     }]]
-    if {$edge in {9 20 28 34}} {
-        foreach {pattern port_edge} $port_edges { if {$port_edge eq $edge} { lappend groups "$pattern (ports)" } }
-    }
-    puts $file [join [list $kind $edge $name $count [format %.1f $latest] [format %.1f $slack] [format %.1f $delay] \
-        [format %.1f $external] $start $finish [join $groups {, }]] \t]
+    set slack [expr {$slack eq "" ? "" : [format %.1f $slack]}]
+    set delay [expr {$delay eq "" ? "" : [format %.1f $delay]}]
+    puts $file [join [list stage $edge [dict get $stage_names $edge] $count $internal_count $slack $delay \
+        $start $finish [join $groups {, }]] \t]
 }
+puts $file [join [list meta done] \t]
 close $file
 file delete $paths_file.last
 progress "wrote $table_file and $paths_file"
-
-# Verdict
-set figures [format "spread %.1f ps from stage %d (%.1f ps) to stage %d (%.1f ps), band %.1f ps; %d failing" \
-    $spread $longest [dict get $delays $longest] $shortest [dict get $delays $shortest] $band [llength $failing]]
-if {$verdict eq "FAIL"} {
-    progress "FAIL $figures; stages under the band: [join $short_stages {, }]"
-    exit 1
-}
-progress "PASS $figures"
