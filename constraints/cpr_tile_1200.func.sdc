@@ -40,9 +40,7 @@ set_input_delay {*}$outside -min 0 [get_ports sym_dly_data*]
 
 # Unwrapped phase
 # 540 ps = 0.65 of the period: the phase register sits in the spine's center channel, up to about 250 um of
-# buffered wire from the farthest lane pins, so the wire takes the longer share. The tile's part is only the
-# input buffering ahead of its phase register (about 100 ps), and this share keeps that stage inside the stage
-# band of the specification.
+# buffered wire from the farthest lane pins, so the wire takes the longer share.
 set phase_budget 540
 set_input_delay {*}$outside -max $phase_budget [get_ports phase_in_*]
 set_input_delay {*}$outside -min 0 [get_ports phase_in_*]
@@ -60,7 +58,9 @@ set_output_delay {*}$outside -max $collector_budget [get_ports sym_out_*]
 set_output_delay {*}$outside -min 0 [get_ports sym_out_*]
 
 # Neighbour partial sums
-# 415 ps = half the period: each tile owns one side of a register-to-register hop across a 10 um channel.
+# 415 ps = half the period: each tile owns one side of a register-to-register hop to its neighbor, across a
+# 10 um channel, or around an end of the spine between tiles 3 and 4 and between tiles 0 and 7, where tile 0's
+# previous-tile link comes from the spine's link register.
 set link_budget 415
 set link_inputs [get_ports {nbr_prev_coarse_in_* nbr_prev_fine_in_* nbr_next_coarse_in_* nbr_next_fine_in_*}]
 set link_outputs [get_ports {nbr_prev_coarse_early_* nbr_prev_coarse_late_* nbr_prev_fine_early_* nbr_prev_fine_late_* nbr_next_coarse_late_* nbr_next_fine_late_*}]
