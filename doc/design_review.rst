@@ -134,10 +134,9 @@ Second review
        the decision or estimate logic. The fold of each symbol moves
        ahead of the tile's input registers. The late link stages add the
        lane pairs registered at the early stage into the own and last-k
-       sums. The phase input, a port stage, takes a budget of 580 ps
-       because its far register sits in the center channel.
-     - ``scripts/stage_table.tcl`` on the routed tile, recorded in
-       ``runs/stage_table.rst``
+       sums. The port stages still fall short when timed from the far
+       register (finding D3).
+     - ``make stage-table``, recorded in ``runs/stage_table.rst``
    * - S4
      - The plan did not say which symbols a configuration change applies
        to, so a window change mixed two settings over about 704 symbols.
@@ -187,6 +186,22 @@ Findings during design
      - None. The demapper's thresholds absorb it, and the integration
        notes state it.
      - ``test_rotation_rounding_and_saturation``
+   * - D3
+     - The stage table counted a port's budget as the part of a port
+       stage outside the tile, so a budget and not a routed delay set
+       those stages. Timed from the launching register in the top or the
+       neighboring tile, the phase input stage (edge 30) of release 1.0
+       is 517.4 ps against 807.5 ps at edge 15, a spread of 290.1 ps
+       against the band of 177.8 ps.
+     - medium
+     - Port stages are timed in the flat top, register to register over
+       all eight tiles, and no budget enters the table. Each budget keeps
+       its value with the reason of its far end. Releases 1.0, 1.1 and
+       1.2 miss the band at edge 30, and ``signoff/pending`` lists each
+       miss with its figure.
+     - ``make stage-table``, ``make stage-table-eco1`` and ``make
+       stage-table-1200``, recorded in ``runs/stage_table*.rst`` and
+       ``runs/stage_band.rst``
 
 ECO 1 plan review
 -----------------
