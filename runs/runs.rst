@@ -75,6 +75,15 @@ No. Level    Commit  Stage reached                      WNS (ps) TNS   Hold  Ove
 62  top 1.2  d9aa82f release: PASS                      +5.6     0     +12.1 0        0      52.1% release_1_2.rst
 63  tile 1.2 d9aa82f DRC draws, seeds 2 and 3: PASS     --       --    --    0        0      --    release_1_2.rst
 64  top 1.2  d9aa82f DRC draws, seeds 2 and 3: PASS     --       --    --    0        0      --    release_1_2.rst
+65  cpr_tile 56196cf sign-off: PASS, no record written  +18.3    0     +2.4  0        0      63.5% stage_band.rst
+66  tile ECO 56196cf sign-off: PASS, no record written  +18.2    0     +1.6  0        0      63.7% stage_band.rst
+67  cpr_top  56196cf sign-off: PASS, no record written  +34.4    0     +12.5 0        0      52.0% stage_band.rst
+68  tile 1.2 56196cf sign-off: PASS, no record written  +16.7    0     +4.8  0        0      64.9% stage_band.rst
+69  top ECO  56196cf sign-off: PASS, no record written  +34.5    0     +10.1 0        0      52.0% stage_band.rst
+70  top 1.2  56196cf sign-off: PASS, no record written  +5.6     0     +12.1 0        0      52.1% stage_band.rst
+71  cpr_tile 56196cf stage table: OPEN, spread 290.1 ps --       --    --    --       --     --    stage_table.rst
+72  tile ECO 56196cf stage table: OPEN, spread 289.7 ps --       --    --    --       --     --    stage_table_eco1.rst
+73  tile 1.2 56196cf stage table: OPEN, spread 270.7 ps --       --    --    --       --     --    stage_table_1200.rst
 === ======== ======= ================================== ======== ===== ===== ======== ====== ===== =========================
 
 Rows 6 and 8 ran on layouts built with flow changes that commits 316c7c8
@@ -172,3 +181,14 @@ of rows 19, 20, 29, 30, 53 and 54, and every layout equalled that of the
 closing runs; rows 61 and 62 are ``signoff run --release`` on the two
 grade levels, and rows 63 and 64 the two further DRC draws at each grade
 level, all clean.
+
+Rows 65 to 73 are ``make signoff`` in a fresh clone of commit 56196cf with
+an empty build folder and the project's lock beside it
+(``runs/stage_band.rst``). Rows 65 to 70 are its sign-off runs without a
+record, whose record checks compared with the committed record of rows
+19, 20, 29, 30, 53 and 54. Its DEFs equalled those that ``make`` built
+from commit 5bc2bc0, whose layout scripts are release 1.2's, and ``make
+release-defs`` passed. Rows 71 to 73 are its stage tables, the first with the
+paths across the tile's ports timed in the flat top from register to
+register. Each misses the band at the phase input, and
+``signoff/pending`` lists the three misses.

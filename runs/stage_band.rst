@@ -53,11 +53,12 @@ Figures before and after
 
 Before: the committed tables of commit 5bc2bc0, with the port budgets
 included. After: ``make stage-table``, ``make stage-table-eco1`` and
-``make stage-table-1200`` at commit 688549d on the layouts that
-``make`` rebuilt there. The rebuilt DEFs of all six levels equal, byte for
-byte, those that ``make`` built before the change from commit 5bc2bc0's
-layout scripts (``make release-defs`` passed for releases 1.0 and 1.1).
-Delays in ps.
+``make stage-table-1200`` at commit 688549d on the layouts that ``make``
+rebuilt there, and again in the sign-off run below, with the same
+figures. The DEFs of all six levels equal, byte for byte, those that
+``make`` built before the change from commit 5bc2bc0, whose layout
+scripts are release 1.2's (``make release-defs`` passed for releases 1.0
+and 1.1). Delays in ps.
 
 ============================= ========== ========== ========== ========== ========== ==========
 Stage                         1.0 before 1.0 after  1.1 before 1.1 after  1.2 before 1.2 after
@@ -137,6 +138,30 @@ The budget probe above is the tenth input: with the phase budget at
 520 ps, both tables that the scripts wrote were equal to those of the
 normal run, apart from the name of the constraints file.
 
+Sign-off run
+------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran once in a fresh clone of commit
+56196cf, with an empty build folder and the project's lock beside it,
+from 02:44 to 04:21 UTC (1 hour 37 minutes), and ended ``42 passed, 0
+failed`` (rows 65 to 73 of ``runs/runs.rst``). Every level passed its lock
+and record checks, ``runs/signoff.csv`` was unchanged, and the three stage
+tables reported the listed misses as open::
+
+    SIGNOFF PASS cpr_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS cpr_tile_eco1: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS cpr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS cpr_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS cpr_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cpr_top_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    stage-table: OPEN spread 290.1 ps from stage 15 (807.5 ps) to stage 30 (517.4 ps), band 177.8 ps; 0 failing
+    stage-table: OPEN spread 289.7 ps from stage 15 (807.5 ps) to stage 30 (517.8 ps), band 177.8 ps; 0 failing
+    stage-table: OPEN spread 270.7 ps from stage 15 (751.3 ps) to stage 30 (480.6 ps), band 166.6 ps; 0 failing
+
+The stage tables and cloning records in ``runs/`` are those that this run
+wrote, whose figures equal those of 688549d, with the hand-written notes
+of the stage tables completed afterwards.
+
 What was not run
 ----------------
 
@@ -144,4 +169,6 @@ The stage tables judge setup at the slow corner only. Hold, the fast
 corner and the shift mode are not part of them. The parts outside the
 tile are read off each group's worst path by slack, not off the path with
 the longest outside part. No layout was made for this change: the
-released layouts stand, and so does the band miss in each of them.
+released layouts stand, and so does the band miss in each of them. The
+release bars and the further DRC draws of ``make release`` were not run
+again.
