@@ -15,7 +15,7 @@ Views
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff/``.
 Release 1.0 is commit 51a11c7, whose design files are those of commit
-a053d8a, and its layouts were signed off in runs 19 to 24 of the run
+a053d8a, and its layouts gave SIGNOFF PASS in runs 19 to 24 of the run
 table (``runs/runs.rst``, recorded in ``runs/release_1_0.rst``). The layout, timing and power figures on this
 page come from those
 runs and from the project's checks on the same layouts.
@@ -80,7 +80,7 @@ runs and from the project's checks on the same layouts.
 
 ``make handoff-eco1`` writes the views of release 1.1 into
 ``build/handoff_eco1/``, under the same file names. Release 1.1 is
-commit 44d77cc, ECO 1 on release 1.0, and its layouts were signed off in
+commit 44d77cc, ECO 1 on release 1.0, and its layouts gave SIGNOFF PASS in
 runs 29, 30 and 33 to 38 of the run table (recorded in
 ``runs/eco1.rst`` and ``runs/release_1_1.rst``). They come
 from the ECO layouts (``build/cpr_tile_eco1/final.odb`` and
@@ -127,8 +127,8 @@ notes in the section 1,200 MHz grade below.
 
 The three folders hold the same file names, listed in the table above. A
 release's top reads only its own tile: release 1.1's top is built and
-signed off with the ECO tile's views, and release 1.2's with the grade
-tile's.
+taken through sign-off with the ECO tile's views, and release 1.2's with
+the grade tile's.
 
 The tile's views and netlist come from its final layout
 (``build/cpr_tile/final.odb``). The top's final layout is that of its ECO

@@ -453,9 +453,10 @@ routing the swapped cells cost, and about 3 ps to spare.
 Run 9: SLVT margin for the symbol outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 8 routed clean and signed off at +6.0 ps in sign-off's slack check,
-with 360 SLVT cells in the top. Flat timing of the block with every tile's
-netlist (``make flat-timing-1200``) then failed on the symbol outputs::
+Run 8 routed clean and gave SIGNOFF PASS, at +6.0 ps in sign-off's slack
+check, with 360 SLVT cells in the top. Flat timing of the block with every
+tile's netlist (``make flat-timing-1200``) then failed on the symbol
+outputs::
 
     whole design  slow  setup  -10.2  -177.4  g_output[7].word[42]$_DFF_P_/QN -> sym_out_data[938]
 
@@ -473,8 +474,8 @@ Run 10: via cuts at the tile's pins, after the first release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first release run (``runs/release_1_2.rst``) rebuilt the layouts of
-run 9 byte for byte and signed off all six levels, but the grade top's DRC
-draw of seed 3 found one marker in its 270 windows::
+run 9 byte for byte and gave SIGNOFF PASS at all six levels, but the
+grade top's DRC draw of seed 3 found one marker in its 270 windows::
 
     FAIL  drc          3 of 4 items passed, 2685 s
             fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (345.37, 56.96) in cpr_top; stock blocks have none
@@ -545,13 +546,13 @@ ran both further draws on it, clean (``runs/release_1_2.rst``).
 Final layouts and sign-off
 --------------------------
 
-The first closing runs signed off both grade levels on the layouts of
-run 9 (commit 0430616), the tile first, each with ``--record``. The first
-top run failed only the levels check, because the tile's GDS had been
-merged again after the tile's own run (the merge is not byte for byte,
-though the DEF was), so both were run again, tile and then top (rows 42
-and 43). After the first release run, the closing runs were made again on
-the layouts of run 10, the tile (row 53, commit 66302f5, its layout
+The first closing runs gave SIGNOFF PASS at both grade levels on the
+layouts of run 9 (commit 0430616), the tile first, each with ``--record``.
+The first top run failed only the levels check, because the tile's GDS had
+been merged again after the tile's own run (the merge is not byte for
+byte, though the DEF was), so both were run again, tile and then top (rows
+42 and 43). After the first release run, the closing runs were made again
+on the layouts of run 10, the tile (row 53, commit 66302f5, its layout
 unchanged and its abstract the new one) and then the top (row 54, commit
 6bb9cca), each with ``--record``.
 

@@ -6,7 +6,7 @@ signed off as the levels ``cpr_tile_eco1`` and ``cpr_top_eco1``, with the
 record of their closing runs (rows 29 and 30 of ``runs/runs.rst``,
 committed in 130cd29) and of release 1.0's in ``runs/signoff.csv``.
 Release 1.0's RTL, bench, bench data and layout scripts are unchanged in
-it, so the same commit rebuilds and signs off release 1.0 too. The
+it, so the same commit rebuilds release 1.0 too and runs its sign-off. The
 commits after it add records, documents and the report of DRC windows
 below (``scripts/eco_drc_windows.py``, ``make eco1-drc-windows`` and
 ``make eco1-drc-extra`` in ``eco1.mk``), and change no design file,
@@ -248,7 +248,7 @@ What was not run
   ``make sram-enables-netlist-eco1`` passed in every ECO case.
 * The mutants were drawn with sign-off's default seed only.
 * The release bars were run on the ECO levels only. Release 1.0's levels
-  were signed off again in the same ``make signoff``, without the bars,
+  gave SIGNOFF PASS again in the same ``make signoff``, without the bars,
   which they passed at release 1.0 (``runs/release_1_0.rst``).
 * Every timing and power figure that touches the SRAMs rests on their
   typical-only view and is an estimate.

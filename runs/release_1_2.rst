@@ -7,7 +7,8 @@ function (``runs/grade_1200.rst``), signed off as the levels
 runs (rows 53 and 54 of ``runs/runs.rst``, committed in c7f5ad7) and of
 the four levels of releases 1.0 and 1.1 in ``runs/signoff.csv``. Releases
 1.0's and 1.1's design files, bench and layout scripts are unchanged in
-it, so the same commit rebuilds and signs off both earlier releases too.
+it, so the same commit rebuilds both earlier releases too and runs their
+sign-off.
 The commits between the record and the release add documents only.
 ``git diff --stat c7f5ad7 d9aa82f``::
 
